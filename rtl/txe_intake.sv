@@ -118,6 +118,8 @@ module txe_intake
   logic              mid_train_next;
   logic              ready_next;
   logic              ready_clk;
+  logic [1:0]        idle_count_next;
+  logic              idle_ready_next;
 
   assign fifo_push = desc_valid & desc_ready;
 
@@ -144,9 +146,16 @@ module txe_intake
   assign fifo_count_next = fifo_count + {1'b0, fifo_push} - {1'b0, fifo_pop};
   assign ready_next = ~hold & cfg_valid & (cfg_enable | mid_train_next) & (fifo_count_next != 2'd2);
 
+  // desc_valid arrives late in the cycle, so it reaches no gate enable.
+  // The ready's gate opens while the ready is high, or on the ready that
+  // follows with no word taken, which is the only case while it is low.
+  // The port gate likewise opens on the ready in place of the push.
+  assign idle_count_next = fifo_count - {1'b0, fifo_pop};
+  assign idle_ready_next = ~hold & cfg_valid & (cfg_enable | (port_left != 4'd0)) & (idle_count_next != 2'd2);
+
   txe_clock_gate #(.GROUP(GROUP)) u_ready_gate (
     .clk    (clk),
-    .enable (ready_next ^ desc_ready),
+    .enable (desc_ready | idle_ready_next),
     .dft    (dft),
     .gclk   (ready_clk)
   );
@@ -157,7 +166,7 @@ module txe_intake
 
   txe_clock_gate #(.GROUP(GROUP)) u_port_gate (
     .clk    (clk),
-    .enable (rst | fifo_push | fifo_pop),
+    .enable (rst | desc_ready | fifo_pop),
     .dft    (dft),
     .gclk   (port_clk)
   );

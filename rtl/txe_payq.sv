@@ -18,8 +18,9 @@ module txe_payq
   input  logic [BEAT_W-1:0]  pay_tdata,
   input  logic               pay_tlast,
 
-  // DMA read requests taken
-  input  logic               dma_taken,
+  // DMA read request handshake
+  input  logic               dma_valid,
+  input  logic               dma_ready,
 
   // reads by the lanes
   input  logic               read,
@@ -89,25 +90,40 @@ module txe_payq
   logic                write;
   logic                drop;
   logic                ctl_clk;
+  logic                taken_clk;
 
   assign write = in_valid && (outstanding != '0);
   assign drop = in_valid && (outstanding == '0);
   assign level_next = level + LEVEL_W'(write) - LEVEL_W'(read);
   assign release_beat = (free_ptr != read_ptr) && (free_ptr != ended_ptr);
 
+  // The request handshake comes from the east edge, so it is registered
+  // here, under a gate that its own port never enables. A response beat
+  // is registered at the port as well, so it meets the request's count no
+  // earlier than before.
+  txe_clock_gate #(.GROUP(GROUP)) u_taken_gate (
+    .clk    (clk),
+    .enable (rst | dma_valid | dma_taken_q),
+    .dft    (dft),
+    .gclk   (taken_clk)
+  );
+
+  always_ff @(posedge taken_clk) begin
+    if (rst)
+      dma_taken_q <= 1'b0;
+    else
+      dma_taken_q <= dma_valid & dma_ready;
+  end
+
   txe_clock_gate #(.GROUP(GROUP)) u_ctl_gate (
     .clk    (clk),
-    .enable (rst | arrive | in_valid | dma_taken | dma_taken_q | read | release_beat | free | stat_drop),
+    .enable (rst | arrive | in_valid | dma_taken_q | read | release_beat | free | stat_drop),
     .dft    (dft),
     .gclk   (ctl_clk)
   );
 
-  // The request handshake comes from the east edge, so it is registered
-  // here. A response beat is registered at the port as well, so it meets
-  // the request's count no earlier than before.
   always_ff @(posedge ctl_clk) begin
     if (rst) begin
-      dma_taken_q <= 1'b0;
       in_valid <= 1'b0;
       outstanding <= '0;
       write_ptr <= '0;
@@ -119,7 +135,6 @@ module txe_payq
       free <= 1'b0;
       stat_drop <= 1'b0;
     end else begin
-      dma_taken_q <= dma_taken;
       in_valid <= arrive;
       outstanding <= outstanding + LEVEL_W'(dma_taken_q) - LEVEL_W'(write && in_last);
       if (write)
