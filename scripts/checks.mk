@@ -67,11 +67,25 @@ scan-sim:
 	$(CHECK_RUN) scripts/scan_sim.py judge --layout $(CHECK_DEF) --chains $(CHECK_CHAINS) \
 	    --work $(SCAN_DIR) --results $(SCAN_RESULTS)
 
-# Chain 5 broken halfway
+SCAN_PHASE_RESULTS ?= $(CHECK_DIR)/bad/scan_sim_phase.txt
+
+# Chain 5 broken halfway, then a phase counter that clears to phase 1.
+# The counter fault must pass the first shift and miss only the reload
+# after capture, since the first shift reads whole shifts.
 scan-sim-bad:
 	$(call expect_miss,scan-sim,$(CHECK_DIR)/bad/scan_sim.txt,$(MAKE) --no-print-directory scan-sim \
 	    SCAN_DIR=$(CHECK_DIR)/bad/scan_sim SCAN_RESULTS=$(CHECK_DIR)/bad/scan_sim.txt \
 	    SCAN_FAULT=tests/cases/scan_sim_bad/fault.txt)
+	$(call expect_miss,scan-sim,$(SCAN_PHASE_RESULTS),$(MAKE) --no-print-directory scan-sim \
+	    SCAN_DIR=$(CHECK_DIR)/bad/scan_sim_phase SCAN_RESULTS=$(SCAN_PHASE_RESULTS) \
+	    SCAN_FAULT=tests/cases/scan_sim_bad/phase_fault.txt)
+	@if grep -qx 'mismatches 0' $(SCAN_PHASE_RESULTS) && \
+	    grep -qx 'after_capture_mismatches [1-9][0-9]*' $(SCAN_PHASE_RESULTS); then \
+	    echo "scan-sim missed the phase fault in the reload after capture alone, as it should"; \
+	else \
+	    echo "scan-sim did not place the phase fault in the reload after capture, see $(SCAN_PHASE_RESULTS)"; \
+	    exit 1; \
+	fi
 
 # ------------------------------------------------------------------
 #  Control outputs after the shortest resets, from an unknown start

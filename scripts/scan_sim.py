@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-#  scan_sim.py   Scan shift simulation of the layout netlist
+#  scan_sim.py   Scan shift and reload simulation of the layout netlist
 # ------------------------------------------------------------------
 
 import argparse
@@ -70,11 +70,43 @@ def verilog_name(def_name):
     return "\\" + name + " "
 
 
+# Phase counter bits set, not cleared, with scan_en low
+def clear_to(text, phase):
+    wires = []
+    cells = []
+    for bit in range(2):
+        if not phase >> bit & 1:
+            continue
+        pattern = re.compile(r"\\u_test\.phase_count\[" + str(bit) + r"\]\S*\s*\((.*?)\);", re.S)
+        match = pattern.search(text)
+        if not match:
+            raise CannotRun(f"no register of shift-phase counter bit {bit} in the netlist")
+        data = re.search(r"\.D\(([^)]*)\)", match.group(1))
+        if not data:
+            raise CannotRun(f"shift-phase counter bit {bit} has no data input")
+        pins = match.group(1)[:data.start()] + f".D(phase_fault_d{bit})" + match.group(1)[data.end():]
+        text = text[:match.start(1)] + pins + text[match.end(1):]
+        wires.append(f"phase_fault_d{bit}")
+        cells.append(f" OR2x2_ASAP7_75t_R phase_fault_or{bit} (.A({data.group(1)}), .B(phase_fault_clear),\n"
+                     f"    .Y(phase_fault_d{bit}));\n")
+    header = re.search(r"^\s*input scan_en;\n", text, re.M)
+    if not header or text.count("endmodule") != 1:
+        raise CannotRun("no scan_en input or more than one module in the netlist")
+    declarations = "".join(f" wire {wire};\n" for wire in ["phase_fault_clear"] + wires)
+    cells.insert(0, " INVx1_ASAP7_75t_R phase_fault_inv (.A(scan_en), .Y(phase_fault_clear));\n")
+    text = text[:header.end()] + declarations + text[header.end():]
+    return text.replace("endmodule", "".join(cells) + "endmodule")
+
+
 def apply_faults(netlist, chains, fault_path):
     text = open(netlist).read()
     for line in open(need_file(fault_path)):
         fields = line.split("#")[0].split()
         if not fields:
+            continue
+        if len(fields) == 2 and fields[0] == "clear" and fields[1] in ("1", "2", "3"):
+            text = clear_to(text, int(fields[1]))
+            print(f"scan-sim: shift-phase counter clears to phase {fields[1]}")
             continue
         if len(fields) != 4 or fields[0] != "stuck":
             raise CannotRun(f"{fault_path}: unparsed line: {line.strip()}")
@@ -136,43 +168,63 @@ def judge(results, options):
     if status != "0":
         raise CannotRun(f"the simulation exited {status}, see {log}")
 
-    seen = {}
-    done = False
+    seen = {"": {}, "after_capture_": {}}
+    captured = {}
+    done = set()
     for line in open(log):
-        match = re.match(r"SCAN CHAIN (\d+) stages (\d+) compared (\d+) mismatches (\d+) first (-?\d+)", line)
+        match = re.match(r"SCAN (CAPTURE )?CHAIN (\d+) stages (\d+) compared (\d+) mismatches (\d+) "
+                         r"first (-?\d+)( changed (\d+) unknown (\d+))?$", line)
         if match:
-            seen[int(match.group(1))] = [int(value) for value in match.groups()[1:]]
+            step = "after_capture_" if match.group(1) else ""
+            seen[step][int(match.group(2))] = [int(value) for value in match.groups()[2:6]]
+            if step and match.group(7):
+                captured[int(match.group(2))] = (int(match.group(8)), int(match.group(9)))
         elif line.startswith("SCAN DONE"):
-            done = True
+            done.add("")
+        elif line.startswith("SCAN CAPTURE DONE"):
+            done.add("after_capture_")
         elif line.startswith("SCAN ERROR"):
             raise CannotRun(line.strip())
-    if not done or len(seen) != CHAINS:
-        raise CannotRun(f"the simulation ended early, see {log}")
 
-    mismatches = 0
-    for chain in range(CHAINS):
-        stages, compared, missed, first = seen[chain]
-        if stages != definition[chain][0] or compared != 2 * stages:
-            raise CannotRun(f"chain {chain}: {compared} bits compared for {stages} stages")
-        results.add(f"chain{chain}_stages", stages)
-        results.add(f"chain{chain}_mismatches", missed)
-        if missed:
-            results.miss(f"chain {chain}: {missed} of {compared} bits wrong, first at pattern bit {first}")
-        mismatches += missed
-    results.add("chains", len(seen))
-    results.add("stages", sum(stages for stages, _ in definition.values()))
-    results.add("bits_compared", sum(values[1] for values in seen.values()))
-    results.limit("mismatches", mismatches, most=0)
+    # Shift, then reload after one capture pulse
+    for step, name in (("", "shift"), ("after_capture_", "reload after capture")):
+        if step not in done or len(seen[step]) != CHAINS:
+            raise CannotRun(f"the simulation ended before the {name} was judged, see {log}")
+        mismatches = 0
+        for chain in range(CHAINS):
+            stages, compared, missed, first = seen[step][chain]
+            if stages != definition[chain][0] or compared != 2 * stages:
+                raise CannotRun(f"{name}, chain {chain}: {compared} bits compared for {stages} stages")
+            if not step:
+                results.add(f"chain{chain}_stages", stages)
+            results.add(f"{step}chain{chain}_mismatches", missed)
+            if missed:
+                results.miss(f"{name}, chain {chain}: {missed} of {compared} bits wrong, "
+                             f"first at pattern bit {first}")
+            mismatches += missed
+        if not step:
+            results.add("chains", len(seen[step]))
+            results.add("stages", sum(stages for stages, _ in definition.values()))
+        results.add(f"{step}bits_compared", sum(values[1] for values in seen[step].values()))
+        results.limit(f"{step}mismatches", mismatches, most=0)
+
+    # Captured bits, reported only
+    if len(captured) != CHAINS:
+        raise CannotRun(f"captured bits not counted on every chain, see {log}")
+    results.add("captured_bits_changed", sum(changed for changed, _ in captured.values()))
+    results.add("captured_bits_unknown", sum(unknown for _, unknown in captured.values()))
 
 
 if __name__ == "__main__":
-    parser = argparse.ArgumentParser(description="Scan shift simulation of a layout: preparation and verdict")
+    parser = argparse.ArgumentParser(description="Scan shift and reload simulation of a layout: "
+                                                 "preparation and verdict")
     parser.add_argument("step", choices=["prepare", "judge"])
     parser.add_argument("--layout", required=True, help="DEF of the layout")
     parser.add_argument("--chains", required=True, help="chain definition file")
     parser.add_argument("--work", required=True)
     parser.add_argument("--results", required=True)
-    parser.add_argument("--fault", help="scan inputs to tie, for the check's own test")
+    parser.add_argument("--fault", help="scan inputs to tie or a counter clear to break, "
+                                        "for the check's own test")
     options = parser.parse_args()
     if options.step == "prepare":
         step("scan-sim", options.results, lambda: prepare(options))
