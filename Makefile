@@ -216,4 +216,5 @@ model:
 # ------------------------------------------------------------------
 
 include flow/flow.mk
+include flow/views.mk
 include scripts/checks.mk

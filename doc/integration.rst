@@ -31,17 +31,17 @@ are estimates in every view.
    * - LEF abstract
      - outline, pins with their layers, routing obstructions on M1 to M9,
        supply pins on M9
-     - not yet built
+     - built by ``make views``
    * - Liberty
      - timing model at the SS, TT and FF corners, with the clock insertion
        to the port registers
-     - not yet built
+     - built by ``make views``
    * - Netlist
      - Verilog netlist of the routed block, scan included
      - built by ``make layout``
    * - SPEF
      - extracted parasitics of the routed block
-     - not yet built
+     - built by ``make views``
    * - SDC
      - constraints for each mode (func, shift, capture)
      - written for all three modes
@@ -53,6 +53,79 @@ are estimates in every view.
      - the sign-off static IR drop per net, and the drop in func and in full
        scan shift with the specification's macro figures
      - built by ``make checks`` (own drop); sign-off drop by its run
+
+1.1 View files
+--------------
+
+``make views`` writes the files in the following table into the ``views``
+folder of the layout run, from its routed database. Each file is a make target
+of its own, and the build stops where a step fails or leaves an empty file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - File
+     - View
+     - Content
+   * - ``txe.gds``
+     - GDS
+     - copy of the merged layout
+   * - ``txe.v``
+     - Netlist
+     - copy of the routed netlist
+   * - ``txe.lef``
+     - LEF abstract
+     - outline, signal pins, VDD and VSS on M9, and every layer in use
+       blocked over the whole die
+   * - ``txe_ss.lib``, ``txe_tt.lib``, ``txe_ff.lib``
+     - Liberty
+     - func-mode timing model at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and
+       FF (0.77 V, 0 C)
+   * - ``txe_ss.spef``, ``txe_tt.spef``, ``txe_ff.spef``
+     - SPEF
+     - parasitics extracted from the routed block, one file for each corner
+   * - ``txe_func.sdc``, ``txe_shift.sdc``, ``txe_capture.sdc``
+     - SDC
+     - copies of the mode constraints
+
+The abstract blocks M1 to M9 whole, because the block's wires and supply
+straps leave the parent no usable track over it. Each timing model is written
+in a router session that loads only its own corner's libraries and SPEF, with
+the SRAMs' typical view at every corner. The models are written from the func
+constraints with the ``set_driving_cell`` line taken out, so the parent's own
+drivers are not counted twice. With ``test_mode`` and ``scan_en`` held low,
+the scan ports carry no arcs. The area in the models is the cell area
+(38,906 um2), not the die's. The kit has one extraction RC model, so the
+three SPEF files hold the same values, and a comment below each header line
+names its corner.
+
+The following table gives the models' figures for routed run 9, at a sharp
+clock edge and with no load outside the block. The clock-to-output column is
+the slowest ``core_clk`` output (``dma_data[53]``). The SS minimum period is
+8.2 ps over the 677.9 ps clock, which is the setup miss inside the block that
+run 9 reports at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Corner
+     - ``core_clk`` insertion (ps)
+     - Clock to output (ps)
+     - ``core_clk`` minimum period (ps)
+   * - SS
+     - 294.0 to 368.2
+     - 601.9
+     - 686.1
+   * - TT
+     - 209.7 to 279.2
+     - 447.1
+     - 539.7
+   * - FF
+     - 162.8 to 229.8
+     - 359.6
+     - 434.3
 
 2 Outline and pins
 ==================
@@ -212,8 +285,7 @@ section 7. Both are estimates until the first sign-off power run.
 
 The design is not yet signed off. It is routed to GDS, and the sign-off
 command has been run on it in every mode and corner; its open items are
-listed with the design. The LEF abstract, the Liberty views and the SPEF are
-not yet written by the flow. LANES is 2, set by the sizing rule after the
+listed with the design. LANES is 2, set by the sizing rule after the
 first synthesis (Design Specification, section 1.2), and the LANES register
 reports it. With two lanes the block gives 800 egress beats in 1,000 cycles
 of 256-byte segments, below the rate of Interface Specification, section 12
