@@ -33,6 +33,27 @@ read_timing
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# A buffer at every port that switches. The buffering command passes
+# by the inputs that case analysis holds in func mode (test_mode,
+# scan_in), so those get theirs one by one.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer_cell
+foreach port [get_ports -filter "direction == input"] {
+  set name [get_full_name $port]
+  if {$name in $clock_ports} {
+    continue
+  }
+  set loads [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  if {[llength $loads] == 1 && [string match BUF* [get_property [get_cells -of_objects $loads] ref_name]]} {
+    continue
+  }
+  set tag [string map {[ _ ] {}} $name]
+  insert_buffer -buffer_cell $port_buffer_cell -load_pins $loads \
+    -buffer_name port_buffer_${tag}_ -net_name port_buffer_${tag}_
+}
+
 estimate_parasitics -placement
 repair_design
 

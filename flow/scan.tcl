@@ -226,12 +226,12 @@ proc first_sync_stage {flop tree} {
 
 # Serpentine order over stripes of rows, so each next register is near
 set stripe_height [ord::microns_to_dbu 10.0]
-proc serpentine {flops} {
+proc serpentine {points} {
   set keyed {}
-  foreach flop $flops {
-    lassign [location $flop] x y
-    set stripe [expr {$y / $::stripe_height}]
-    lappend keyed [list $stripe [expr {$stripe % 2 ? -$x : $x}] $flop]
+  foreach point $points {
+    lassign $point x y item
+    set stripe [expr {int($y) / $::stripe_height}]
+    lappend keyed [list $stripe [expr {$stripe % 2 ? -int($x) : int($x)}] $item]
   }
   set ordered {}
   foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
@@ -240,13 +240,18 @@ proc serpentine {flops} {
   return $ordered
 }
 
+proc located {insts} {
+  lmap inst $insts {concat [location $inst] [list $inst]}
+}
+
 # Registers by group, and within a group by clock tree
 set groups {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
-  dict lappend groups [group_of [clock_gate_of $inst]] [list [tree_of $inst] $inst]
+  set gate [clock_gate_of $inst]
+  dict lappend groups [group_of $gate] [list [tree_of $inst] $inst [$gate getName]]
 }
 
 # ------------------------------------------------------------------
@@ -323,15 +328,36 @@ puts $chain_file "# chain group position instance master"
 set lockups 0
 
 for {set group 0} {$group < $scan_groups} {incr group} {
-  # Trees one after the other, so a chain changes tree at most once
+  # Trees one after the other, so a chain changes tree at most once.
+  # Within a tree the registers of one clock gate follow each other: a
+  # scan link between two gates' registers sees their functional skew,
+  # and in layout run 9 such links took 12,880 of the 19,091 hold
+  # buffers, against 235 on the links within a gate.
   set by_tree {}
+  set by_gate {}
   foreach entry [dict get $groups $group] {
-    dict lappend by_tree [lindex $entry 0] [lindex $entry 1]
+    lassign $entry tree flop gate
+    dict lappend by_tree $tree $gate
+    dict lappend by_gate $gate $flop
   }
   set order {}
   foreach tree [lsort [dict keys $by_tree]] {
-    foreach flop [serpentine [dict get $by_tree $tree]] {
-      lappend order [list $tree $flop]
+    set centres {}
+    foreach gate [lsort -unique [dict get $by_tree $tree]] {
+      set flops [dict get $by_gate $gate]
+      set x 0.0
+      set y 0.0
+      foreach flop $flops {
+        lassign [location $flop] flop_x flop_y
+        set x [expr {$x + $flop_x}]
+        set y [expr {$y + $flop_y}]
+      }
+      lappend centres [list [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}] $gate]
+    }
+    foreach gate [serpentine $centres] {
+      foreach flop [serpentine [located [dict get $by_gate $gate]]] {
+        lappend order [list $tree $flop]
+      }
     }
   }
 

@@ -224,6 +224,8 @@ set north_units        {^(u_payq[./]|u_sched[./]|u_egress[./]|lane\\?\[)}
 # ------------------------------------------------------------------
 
 set place_density      0.60
+set port_buffer_cell   BUFx4_ASAP7_75t_R
+set clock_ports        {core_clk fabric_clk scan_clk}
 set dont_use_cells     {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 
 # ------------------------------------------------------------------

@@ -6,10 +6,14 @@ include = ["signoff/txe.limits.toml", "signoff/txe_power_sources.toml"]
 design  = "design.json"
 patience = 3
 
+# The layout run to judge; make sets it from PNR_DIR
+[vars]
+pnr = "build/pnr"
+
 [files]
 synth = "build/syn/txe_synth.v"
-def   = "build/pnr/txe_final.def"
-gds   = "build/pnr/txe_final.gds"
+def   = "$pnr/txe_final.def"
+gds   = "$pnr/txe_final.gds"
 
 # ------------------------------------------------------------------
 #  Modes
