@@ -66,6 +66,8 @@
       "+test=rdma",
       "+test=rtx",
       "+test=rtx +seed=2",
+      "+test=rtx_errors",
+      "+test=rtx_errors +seed=2",
       "+test=stress",
       "+test=stress +seed=2 +long_latency",
       "+test=ahb",

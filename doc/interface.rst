@@ -319,6 +319,19 @@ retransmits unfinished. ``rtx_ready`` is low only while the engine's
 two-entry request queue is full, or while the core domain is held in reset or
 has no valid configuration.
 
+The queue frees its entries in request order. An entry is freed once its
+header beat has left and, where the request finds its fragment, once the
+scheduler has taken its regeneration job, which happens at the scheduler's
+next job boundary. An error request taken behind a valid one therefore keeps
+its entry until the valid one's job is taken, and ``rtx_ready`` can stay low
+for that time with one retransmit unfinished, up to the length of the reply
+being cut (about 500 cycles for a 40 KB reply).
+
+A lookup sees a connection's set-up from the fifth cycle after the set-up's
+last descriptor word is taken. A request that comes sooner can read the
+connection's previous context. A requester that keeps to this section never
+asks so soon, since none of the connection's replies has yet left on egress.
+
 6.2 Fragment lookup
 -------------------
 

@@ -203,6 +203,27 @@ Rosefish-TXE Design Review. Every run also prints ``FIGURE cycles``.
        connections that are not yet acknowledged.
      - DR-2, DR-3, DR-6, R2-1, R2-4
      - --
+   * - ``+test=rtx_errors +seed=1`` to ``+seed=5``
+     - Error requests on quiet connection 312 of the upper bank, kept two
+       unfinished: a new one is queued whenever fewer than two are open.
+       Starts are 1 to 1,000,000 bytes ahead of the connection's first
+       byte, one byte ahead, or 2^31 past it, and counts are 1 to 1,000 or
+       65,535. First 360 requests run with nothing else, in three groups
+       of 120 in which each request is held back by nothing, by up to 3
+       and by up to 14 cycles. Then eight rounds of four replies on
+       connections 300 and 302 (mss 1,460 and fexp 8, mss 4,096 and fexp
+       9) with six set-ups of other upper-bank connections, during which
+       the requests go on. After each round one request lands in each of
+       the last eight fragments of both connections. The first request
+       waits until the context of 312 reads back over AHB, since section
+       6.1 gives no time from a set-up to the first request that sees it.
+       rtx_ready rises in the cycle after a header beat leaves, so the
+       ready check counts a retransmit as unfinished through the cycle in
+       which its header beat leaves. Fails when no request is taken beside
+       another unfinished one.
+     - --
+     - ``rtx_error_pairs_alone``, ``rtx_error_pairs_contended``,
+       ``rtx_two_unfinished_cycles``
    * - ``+test=stress +seed=1``
      - 110 TCP (mss 64 to 9,000) and RDMA replies with retransmits, one
        connection starting near the sequence wrap. seg_tready is 60% high,

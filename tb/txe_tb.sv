@@ -551,6 +551,16 @@ module txe_tb;
   //  Port rules
   // ----------------------------------------------------------------
 
+  // Unfinished retransmits during the cycle, taken at its falling edge.
+  // The segment sink counts an error as finished on the edge its header
+  // beat leaves on, and the four-state simulator runs the sink ahead of
+  // the ready check on that edge.
+  int unfinished_in_cycle;
+
+  always @(negedge tb_core_clk)
+    if (scoreboard != null)
+      unfinished_in_cycle = scoreboard.unfinished;
+
   always @(posedge tb_core_clk) begin
     if (started) begin
       if (test_mode === 1'b0 && scan_out !== 16'h0000)
@@ -567,9 +577,9 @@ module txe_tb;
       if (core_rst_n === 1'b1 && core_high_edges >= 8 && pay_tready !== 1'b1)
         fail("pay_tready low outside core reset");
       if (core_rst_n === 1'b1 && fabric_rst_n === 1'b1 && core_high_edges > READY_SETTLE
-          && fabric_high_edges > READY_SETTLE && scoreboard.unfinished <= 1 && rtx_ready !== 1'b1)
+          && fabric_high_edges > READY_SETTLE && unfinished_in_cycle <= 1 && rtx_ready !== 1'b1)
         fail($sformatf("rtx_ready low with %0d retransmits unfinished (core reset ended at cycle %0d, fabric reset at %0d)",
-                       scoreboard.unfinished, core_release_cycle, fabric_release_cycle));
+                       unfinished_in_cycle, core_release_cycle, fabric_release_cycle));
     end
   end
 
@@ -1446,6 +1456,154 @@ module txe_tb;
   endtask
 
   // ----------------------------------------------------------------
+  //  Run: error retransmits two at a time
+  // ----------------------------------------------------------------
+
+  // Error requests on a quiet connection are kept two unfinished, first
+  // alone and then beside fragment-start writes of two connections and
+  // set-ups of others in the same bank. A request is queued whenever
+  // fewer than two are open, and the next one waits 0 to pair_gap cycles.
+  bit            pair_errors;
+  bit            pair_running;
+  int            pair_gap;
+  int            pair_sent;
+  int            pair_overlaps;
+  longint        pair_cycles;
+  int            pair_taken_seen;
+  txe_retransmit pair_requests[$];
+
+  function automatic txe_retransmit error_pair_request(int conn, bit [31:0] base);
+    txe_retransmit request = new();
+    case (random.range(0, 7))
+      0:       request.start = base - 1;
+      1:       request.start = base + 32'h8000_0000;
+      default: request.start = base - 32'(random.range(1, 1000000));
+    endcase
+    request.count       = random.chance(10) ? 65535 : random.range(1, 1000);
+    request.conn        = conn;
+    request.tag         = random.range(0, 255);
+    request.target_frag = 0;
+    return request;
+  endfunction
+
+  task automatic error_pairs(int conn, bit [31:0] base);
+    txe_retransmit request;
+    pair_running = 1;
+    while (pair_errors) begin
+      @(negedge tb_core_clk);
+      if (traffic.open_requests() < 2 && rtx_queue.size() == 0) begin
+        request = error_pair_request(conn, base);
+        traffic.requests.push_back(request);
+        rtx_queue.push_back(request);
+        pair_requests.push_back(request);
+        pair_sent++;
+        cycles(random.range(0, pair_gap));
+      end
+    end
+    pair_running = 0;
+  endtask
+
+  task automatic start_error_pairs(int conn, bit [31:0] base, int gap);
+    pair_gap    = gap;
+    pair_errors = 1;
+    fork
+      error_pairs(conn, base);
+    join_none
+    while (!pair_running)
+      @(negedge tb_core_clk);
+  endtask
+
+  task automatic stop_error_pairs();
+    pair_errors = 0;
+    while (pair_running)
+      @(negedge tb_core_clk);
+    wait_idle();
+    foreach (pair_requests[i])
+      if (!pair_requests[i].error)
+        fail($sformatf("testbench: %s was meant to find no fragment", pair_requests[i].text()));
+    pair_requests.delete();
+  endtask
+
+  // Cycles with two requests unfinished, and requests taken beside another
+  always @(negedge tb_core_clk) begin
+    if (scoreboard != null) begin
+      if (pair_running && scoreboard.unfinished == 2)
+        pair_cycles++;
+      if (pair_running && scoreboard.requests_taken > pair_taken_seen && scoreboard.unfinished == 2)
+        pair_overlaps++;
+      pair_taken_seen = scoreboard.requests_taken;
+    end
+  end
+
+  task automatic error_pair_rounds(int rounds, bit [31:0] quiet_seq);
+    txe_descriptor replies[2][$];
+    txe_descriptor reply;
+    int            conns[2] = '{300, 302};
+    int            spare[6] = '{304, 306, 308, 310, 314, 316};
+    for (int r = 0; r < rounds; r++) begin
+      start_error_pairs(312, quiet_seq, r % 3);
+      if (r[0])
+        for (int i = 0; i < 6; i++)
+          setup(spare[i], random.word(), random.range(64, 1460), random.range(8, 14), CONN_TCP, 1);
+      for (int c = 0; c < 4; c++) begin
+        reply = null;
+        while (reply == null) begin
+          reply = traffic.tcp(conns[c % 2], (c % 2 == 0) ? random.range(1000, 2016) : random.range(2000, 4064));
+          @(negedge tb_core_clk);
+        end
+        send(reply);
+        replies[c % 2].push_back(reply);
+      end
+      if (!r[0])
+        for (int i = 0; i < 6; i++)
+          setup(spare[i], random.word(), random.range(64, 1460), random.range(8, 14), CONN_TCP, 1);
+      while (desc_words.size() > 0 || scoreboard.jobs_waiting > 0 || scoreboard.busy())
+        @(negedge tb_core_clk);
+      stop_error_pairs();
+      last_fragments(replies[0]);
+      last_fragments(replies[1]);
+      wait_idle();
+    end
+  endtask
+
+  task automatic test_rtx_errors();
+    bit [31:0] quiet_seq = random.word();
+    int        gaps[3] = '{0, 3, 14};
+    int        alone_overlaps;
+    start_engine();
+    setup(300, random.word(), 1460, 8, CONN_TCP, 1);
+    setup(302, random.word(), 4096, 9, CONN_TCP, 1);
+    setup(312, quiet_seq, 512, 10, CONN_TCP, 1);
+    wait_idle();
+
+    // The specification gives no time from a set-up to the first request
+    // that sees it, so the first request waits for the context read-back
+    ctx_check(312);
+
+    // Alone, with gaps of up to 0, 3 and 14 cycles before each refill
+    foreach (gaps[g]) begin
+      pair_sent = 0;
+      start_error_pairs(312, quiet_seq, gaps[g]);
+      while (pair_sent < 120)
+        @(negedge tb_core_clk);
+      stop_error_pairs();
+    end
+    alone_overlaps = pair_overlaps;
+    $display("FIGURE rtx_error_pairs_alone %0d", alone_overlaps);
+
+    // Beside fragment-start writes and set-ups
+    error_pair_rounds(8, quiet_seq);
+    $display("FIGURE rtx_error_pairs_contended %0d", pair_overlaps - alone_overlaps);
+    $display("FIGURE rtx_two_unfinished_cycles %0d", pair_cycles);
+    if (alone_overlaps == 0 || pair_overlaps == alone_overlaps)
+      fail("testbench: no error request was taken beside another unfinished one");
+    ctx_check(300);
+    ctx_check(302);
+    ctx_check(312);
+    finish_test();
+  endtask
+
+  // ----------------------------------------------------------------
   //  Run: stress
   // ----------------------------------------------------------------
 
@@ -2133,6 +2291,7 @@ module txe_tb;
       "tcp":          begin run_limit = 200000; test_tcp();          end
       "rdma":         begin run_limit = 120000; test_rdma();         end
       "rtx":          begin run_limit = 150000; test_rtx();          end
+      "rtx_errors":   begin run_limit = 60000;  test_rtx_errors();   end
       "stress":       begin run_limit = 200000; test_stress();       end
       "ahb":          begin run_limit = 150000; test_ahb();          end
       "core_reset":   begin run_limit = 120000; test_core_reset();   end
