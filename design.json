@@ -68,6 +68,8 @@
       "+test=rtx +seed=2",
       "+test=rtx_errors",
       "+test=rtx_errors +seed=2",
+      "+test=rtx_mixed",
+      "+test=rtx_mixed +seed=2",
       "+test=stress",
       "+test=stress +seed=2 +long_latency",
       "+test=ahb",

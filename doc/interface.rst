@@ -324,8 +324,9 @@ header beat has left and, where the request finds its fragment, once the
 scheduler has taken its regeneration job, which happens at the scheduler's
 next job boundary. An error request taken behind a valid one therefore keeps
 its entry until the valid one's job is taken, and ``rtx_ready`` can stay low
-for that time with one retransmit unfinished, up to the length of the reply
-being cut (about 500 cycles for a 40 KB reply).
+for that time with one retransmit unfinished, up to the time the reply being
+cut still takes (about 870 cycles for a whole 41 KB reply, at about 47 bytes a
+cycle).
 
 A lookup sees a connection's set-up from the fifth cycle after the set-up's
 last descriptor word is taken. A request that comes sooner can read the

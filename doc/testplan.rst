@@ -100,7 +100,7 @@ The bench checks the rules in the following table on every run.
        their ready changes between clock edges
      - 1.2
    * - ``pay_tready`` high outside core reset, and ``rtx_ready`` high
-       whenever at most one retransmit is unfinished
+       whenever at most one entry of the retransmit queue can be held
      - 4.2, 6.1
    * - ready outputs low, and ``seg_tvalid`` and ``dma_valid`` low, while
        ``core_rst_n`` is held (from the fourth core_clk edge)
@@ -133,6 +133,14 @@ The bench checks the rules in the following table on every run.
    * - watchdog: no progress for 6,000 cycles with work waiting, a descriptor
        word waiting 40,000 cycles, or the run's cycle limit
      - --
+
+The bench models the two-entry retransmit queue from the ports. Entries
+leave in request order. An error request's entry leaves once its header beat
+has left, and a valid request's entry once its first regenerated beat has
+left, since its job is taken before that. A high ``rtx_ready`` shows that
+every entry but the newest has left. The job take itself is not visible at
+the ports, so a valid entry released late by less than the segments already
+cut is not seen. The rtx_mixed run measures that margin.
 
 The specification bounds a configuration write at 40 core cycles but states
 no bound for the copy after a reset. The bench allows 80 core cycles after a
@@ -224,6 +232,22 @@ Rosefish-TXE Design Review. Every run also prints ``FIGURE cycles``.
      - --
      - ``rtx_error_pairs_alone``, ``rtx_error_pairs_contended``,
        ``rtx_two_unfinished_cycles``
+   * - ``+test=rtx_mixed +seed=1`` to ``+seed=3``
+     - Replies of 40 to 64 KB on connection 20 (mss 1,460, fexp 15) are
+       kept queued, so the scheduler is nearly always cutting one. In 42
+       rounds a valid request on connection 257 and an error request on
+       quiet connection 312 follow each other, valid first in even rounds
+       and error first in odd ones, with every gap from 0 to 20 cycles in
+       both orders and a random wait of up to 300 cycles ahead of each
+       round. A valid request taken first keeps the queue full after the
+       error's header beat has left, until its job is taken. The held
+       cycles are counted, and each rise of ``rtx_ready`` is compared with
+       the first regenerated beat of the holding request. Fails when no
+       round in the valid-first order holds the queue.
+     - --
+     - ``rtx_mixed_queue_held_cycles``, ``rtx_mixed_held_rounds``,
+       ``rtx_mixed_longest_hold_cycles``, ``rtx_mixed_bound_slack_min``,
+       ``rtx_mixed_bound_slack_max``
    * - ``+test=stress +seed=1``
      - 110 TCP (mss 64 to 9,000) and RDMA replies with retransmits, one
        connection starting near the sequence wrap. seg_tready is 60% high,
@@ -343,6 +367,16 @@ The following are not checked by the bench.
   ``dma_first_beat_worst_cycles``.
 - Random start states of the design's registers and memories. Sign-off
   runs the bench on netlists from random and all-ones starts.
+- A valid retransmit entry freed up to about 90 cycles late, since the
+  bench frees it at its first regenerated beat (the margin that rtx_mixed
+  prints).
+- A retransmit request that arrives just as the scheduler finishes cutting
+  a job. A probe of the design's internals showed up to 36 cycles from a
+  request to its job being offered to the scheduler, so a request in that
+  window could wait for a further reply, against "the scheduler's next job
+  boundary" in section 6.1. No run aims at that window.
+- A request that comes within four cycles of its connection's set-up, which
+  reads the previous context (section 6.1). The rtx_errors run waits for the
+  context to read back first.
 
-Runs that fail on the current design are listed in ``tb/pending`` with their
-first mismatch.
+No run fails on the current design.

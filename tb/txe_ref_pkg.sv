@@ -423,6 +423,8 @@ package txe_ref_pkg;
     bit            finished;
     bit            error;
     bit            header_left;
+    bit            regen_left;
+    longint        regen_cycle;
 
     function bit [64:0] word();
       return rtx_word(start, count, conn, tag);
@@ -810,6 +812,7 @@ package txe_ref_pkg;
     txe_job_queue   waiting[512];
     txe_job         regen[$];
     txe_header      headers[$];
+    txe_retransmit  entries[$];
     txe_dma_request dma_expected[$];
     txe_dma_request dma_seen[$];
     txe_job         current;
@@ -903,6 +906,7 @@ package txe_ref_pkg;
       bit [511:0] beat;
       requests_taken++;
       unfinished++;
+      entries.push_back(request);
       if (!model.connections[request.conn].known)
         fail($sformatf("testbench: %s on a connection whose context is not known", request.text()));
       job = model.retransmit(request, beat);
@@ -1019,6 +1023,10 @@ package txe_ref_pkg;
           return;
         segment_index = 0;
         beat_index    = 0;
+        if (current.kind == JOB_REGEN) begin
+          current.request.regen_left  = 1;
+          current.request.regen_cycle = cycle;
+        end
       end
       segment = current.segments[segment_index];
 
@@ -1072,6 +1080,23 @@ package txe_ref_pkg;
         if (segment_index == current.segments.size())
           finish_job();
       end
+    endfunction
+
+    // Request queue entries that the ports do not yet show free. Entries
+    // leave in request order. An error leaves once its header beat has
+    // left, and a valid request once its first regenerated beat has left,
+    // since its job is taken before that. A high rtx_ready shows that at
+    // most the newest entry is still held.
+    function int held_entries(bit ready_high);
+      while (entries.size() > 0) begin
+        if (!entries[0].header_left || !(entries[0].error || entries[0].regen_left))
+          break;
+        void'(entries.pop_front());
+      end
+      if (ready_high)
+        while (entries.size() > 1)
+          void'(entries.pop_front());
+      return entries.size();
     endfunction
 
     function void finish_job();
@@ -1148,6 +1173,7 @@ package txe_ref_pkg;
       current = null;
       regen.delete();
       headers.delete();
+      entries.delete();
       dma_expected.delete();
       dma_seen.delete();
       outstanding_beats = 0;

@@ -551,15 +551,23 @@ module txe_tb;
   //  Port rules
   // ----------------------------------------------------------------
 
-  // Unfinished retransmits during the cycle, taken at its falling edge.
-  // The segment sink counts an error as finished on the edge its header
-  // beat leaves on, and the four-state simulator runs the sink ahead of
-  // the ready check on that edge.
+  // Unfinished retransmits and held queue entries during the cycle, taken
+  // at its falling edge. The segment sink counts an error as finished on
+  // the edge its header beat leaves on, and the four-state simulator runs
+  // the sink ahead of the ready check on that edge.
   int unfinished_in_cycle;
+  int held_in_cycle;
 
   always @(negedge tb_core_clk)
-    if (scoreboard != null)
+    if (scoreboard != null) begin
       unfinished_in_cycle = scoreboard.unfinished;
+      held_in_cycle       = scoreboard.held_entries(rtx_ready === 1'b1);
+    end
+
+  function automatic bit ready_rule_on();
+    return core_rst_n === 1'b1 && fabric_rst_n === 1'b1 && core_high_edges > READY_SETTLE
+           && fabric_high_edges > READY_SETTLE;
+  endfunction
 
   always @(posedge tb_core_clk) begin
     if (started) begin
@@ -576,10 +584,11 @@ module txe_tb;
       end
       if (core_rst_n === 1'b1 && core_high_edges >= 8 && pay_tready !== 1'b1)
         fail("pay_tready low outside core reset");
-      if (core_rst_n === 1'b1 && fabric_rst_n === 1'b1 && core_high_edges > READY_SETTLE
-          && fabric_high_edges > READY_SETTLE && unfinished_in_cycle <= 1 && rtx_ready !== 1'b1)
-        fail($sformatf("rtx_ready low with %0d retransmits unfinished (core reset ended at cycle %0d, fabric reset at %0d)",
-                       unfinished_in_cycle, core_release_cycle, fabric_release_cycle));
+      // A valid request's entry is freed when its job is taken, which no port shows, so it counts
+      // as held until its first regenerated beat, which leaves later by the segments already cut
+      if (ready_rule_on() && held_in_cycle <= 1 && rtx_ready !== 1'b1)
+        fail($sformatf("rtx_ready low with %0d queue entries held and %0d retransmits unfinished (core reset ended at cycle %0d, fabric reset at %0d)",
+                       held_in_cycle, unfinished_in_cycle, core_release_cycle, fabric_release_cycle));
     end
   end
 
@@ -1604,6 +1613,161 @@ module txe_tb;
   endtask
 
   // ----------------------------------------------------------------
+  //  Run: valid and error retransmits behind long replies
+  // ----------------------------------------------------------------
+
+  // Replies of 40 to 64 KB on one connection are kept queued, so the
+  // scheduler is nearly always cutting one when a request comes. A valid
+  // request on a second connection and an error request on a quiet third
+  // follow each other in either order.
+  bit            long_feeding;
+  bit            long_running;
+  bit            mixed_running;
+  longint        mixed_held_cycles;
+  longint        mixed_hold_length;
+  longint        mixed_longest_hold;
+  txe_retransmit mixed_hold_request;
+  txe_retransmit hold_requests[$];
+  longint        hold_ends[$];
+
+  task automatic long_replies(int conn);
+    txe_descriptor reply;
+    long_running = 1;
+    while (long_feeding) begin
+      @(negedge tb_core_clk);
+      if (desc_words.size() == 0 && scoreboard.waiting[conn].items.size() < 2) begin
+        reply = traffic.tcp(conn, random.range(40960, 65536));
+        if (reply != null)
+          send(reply);
+      end
+    end
+    long_running = 0;
+  endtask
+
+  // Low rtx_ready with at most one retransmit unfinished, and the valid
+  // request that holds the queue
+  always @(posedge tb_core_clk) begin
+    if (mixed_running && ready_rule_on()) begin
+      if (rtx_ready === 1'b0 && unfinished_in_cycle <= 1) begin
+        mixed_held_cycles++;
+        mixed_hold_length++;
+        if (mixed_hold_length > mixed_longest_hold)
+          mixed_longest_hold = mixed_hold_length;
+        if (scoreboard.entries.size() > 0)
+          mixed_hold_request = scoreboard.entries[0];
+      end
+      else if (mixed_hold_length > 0) begin
+        hold_requests.push_back(mixed_hold_request);
+        hold_ends.push_back(cycle);
+        mixed_hold_length = 0;
+      end
+    end
+  end
+
+  task automatic mixed_round(bit error_first, int gap, int valid_conn, bit [31:0] quiet_seq);
+    txe_retransmit valid;
+    txe_retransmit error;
+    txe_retransmit first;
+    txe_retransmit second;
+    cycles(random.range(0, 300));
+    valid = traffic.retransmit(valid_conn, random.range(1, 3000), random.range(0, 2));
+    if (valid == null) begin
+      fail($sformatf("testbench: no reply to retransmit on conn %0d", valid_conn));
+      return;
+    end
+    error = error_pair_request(312, quiet_seq);
+    traffic.requests.push_back(error);
+    first  = error_first ? error : valid;
+    second = error_first ? valid : error;
+
+    // A gap of 0 puts the second request in the cycle after the first
+    rtx_queue.push_back(first);
+    if (gap == 0)
+      rtx_queue.push_back(second);
+    else begin
+      while (rtx_queue.size() > 0)
+        @(negedge tb_core_clk);
+      cycles(gap);
+      rtx_queue.push_back(second);
+    end
+
+    while (!valid.finished || !error.finished)
+      @(negedge tb_core_clk);
+    if (!error.error)
+      fail($sformatf("testbench: %s was meant to find no fragment", error.text()));
+    if (valid.error)
+      fail($sformatf("testbench: %s was meant to find its fragment", valid.text()));
+  endtask
+
+  task automatic test_rtx_mixed();
+    bit [31:0] quiet_seq = random.word();
+    int        sent = 0;
+    int        held_rounds = 0;
+    longint    held_before;
+    longint    slack;
+    longint    slack_min = FOREVER;
+    longint    slack_max = 0;
+    start_engine();
+    setup(20, random.word(), 1460, 15, CONN_TCP, 0);
+    setup(257, random.word(), 1460, 12, CONN_TCP, 1);
+    setup(312, quiet_seq, 512, 10, CONN_TCP, 1);
+    while (sent < 4) begin
+      if (offer_tcp(257, random.range(1000, 6000)))
+        sent++;
+      @(negedge tb_core_clk);
+    end
+    wait_idle();
+    ctx_check(257);
+    ctx_check(312);
+
+    // Every gap from 0 to 20 cycles in both orders
+    long_feeding = 1;
+    fork
+      long_replies(20);
+    join_none
+    mixed_running = 1;
+    for (int r = 0; r < 42; r++) begin
+      held_before = mixed_held_cycles;
+      mixed_round(r[0], (r / 2) % 21, 257, quiet_seq);
+      if (!r[0] && mixed_held_cycles > held_before)
+        held_rounds++;
+    end
+    long_feeding = 0;
+    while (long_running)
+      @(negedge tb_core_clk);
+    wait_idle();
+    mixed_running = 0;
+
+    // Rise of rtx_ready against the first regenerated beat of the holder
+    foreach (hold_requests[i]) begin
+      if (hold_requests[i] == null)
+        fail("testbench: low rtx_ready with no queue entry held");
+      else if (hold_requests[i].error)
+        fail($sformatf("testbench: low rtx_ready with error %s at the head of the queue", hold_requests[i].text()));
+      else begin
+        slack = hold_requests[i].regen_cycle + 1 - hold_ends[i];
+        if (slack < slack_min)
+          slack_min = slack;
+        if (slack > slack_max)
+          slack_max = slack;
+      end
+    end
+    $display("FIGURE rtx_mixed_queue_held_cycles %0d", mixed_held_cycles);
+    $display("FIGURE rtx_mixed_held_rounds %0d", held_rounds);
+    $display("FIGURE rtx_mixed_longest_hold_cycles %0d", mixed_longest_hold);
+    if (hold_requests.size() > 0) begin
+      $display("FIGURE rtx_mixed_bound_slack_min %0d", slack_min);
+      $display("FIGURE rtx_mixed_bound_slack_max %0d", slack_max);
+    end
+    if (held_rounds == 0)
+      fail("testbench: no valid request held the queue with its error request finished");
+    ctx_check(20);
+    ctx_check(257);
+    ctx_check(312);
+    finish_test();
+  endtask
+
+  // ----------------------------------------------------------------
   //  Run: stress
   // ----------------------------------------------------------------
 
@@ -2292,6 +2456,7 @@ module txe_tb;
       "rdma":         begin run_limit = 120000; test_rdma();         end
       "rtx":          begin run_limit = 150000; test_rtx();          end
       "rtx_errors":   begin run_limit = 60000;  test_rtx_errors();   end
+      "rtx_mixed":    begin run_limit = 150000; test_rtx_mixed();    end
       "stress":       begin run_limit = 200000; test_stress();       end
       "ahb":          begin run_limit = 150000; test_ahb();          end
       "core_reset":   begin run_limit = 120000; test_core_reset();   end
