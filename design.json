@@ -65,11 +65,7 @@
       "+test=tcp",
       "+test=rdma",
       "+test=rtx",
-      "+test=rtx +seed=2",
-      "+test=rtx_errors",
-      "+test=rtx_errors +seed=2",
-      "+test=rtx_mixed",
-      "+test=rtx_mixed +seed=2",
+      "+test=rtx_queue",
       "+test=stress",
       "+test=stress +seed=2 +long_latency",
       "+test=ahb",

@@ -155,6 +155,11 @@ train only, since a train that has started must be taken whole.
 The runs are listed in the following table. A run is selected by its
 plusargs, and sign-off adds ``+period_ns``. Review findings are those of the
 Rosefish-TXE Design Review. Every run also prints ``FIGURE cycles``.
+Sign-off takes at most twelve runs. Its list holds each run below with seed
+1, ``+test=stress +seed=2 +long_latency``, and ``+test=rtx_queue`` in place
+of rtx_errors and rtx_mixed. rtx_queue runs the two one after the other in
+one simulation and prints the figures of both. The other seeds in the table
+are run by hand.
 
 .. list-table::
    :header-rows: 1
@@ -223,8 +228,8 @@ Rosefish-TXE Design Review. Every run also prints ``FIGURE cycles``.
        9) with six set-ups of other upper-bank connections, during which
        the requests go on. After each round one request lands in each of
        the last eight fragments of both connections. The first request
-       waits until the context of 312 reads back over AHB, since section
-       6.1 gives no time from a set-up to the first request that sees it.
+       waits until the context of 312 reads back over AHB, which is later
+       than the five cycles after a set-up that section 6.1 gives.
        rtx_ready rises in the cycle after a header beat leaves, so the
        ready check counts a retransmit as unfinished through the cycle in
        which its header beat leaves. Fails when no request is taken beside

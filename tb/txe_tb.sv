@@ -1575,7 +1575,7 @@ module txe_tb;
     end
   endtask
 
-  task automatic test_rtx_errors();
+  task automatic rtx_errors_body();
     bit [31:0] quiet_seq = random.word();
     int        gaps[3] = '{0, 3, 14};
     int        alone_overlaps;
@@ -1609,7 +1609,6 @@ module txe_tb;
     ctx_check(300);
     ctx_check(302);
     ctx_check(312);
-    finish_test();
   endtask
 
   // ----------------------------------------------------------------
@@ -1699,7 +1698,7 @@ module txe_tb;
       fail($sformatf("testbench: %s was meant to find its fragment", valid.text()));
   endtask
 
-  task automatic test_rtx_mixed();
+  task automatic rtx_mixed_body();
     bit [31:0] quiet_seq = random.word();
     int        sent = 0;
     int        held_rounds = 0;
@@ -1764,7 +1763,6 @@ module txe_tb;
     ctx_check(20);
     ctx_check(257);
     ctx_check(312);
-    finish_test();
   endtask
 
   // ----------------------------------------------------------------
@@ -2445,6 +2443,28 @@ module txe_tb;
   endtask
 
   // ----------------------------------------------------------------
+  //  Retransmit queue runs
+  // ----------------------------------------------------------------
+
+  task automatic test_rtx_errors();
+    rtx_errors_body();
+    finish_test();
+  endtask
+
+  task automatic test_rtx_mixed();
+    rtx_mixed_body();
+    finish_test();
+  endtask
+
+  // Both in one run, error pairs first, to keep within the sign-off
+  // bench's twelve runs
+  task automatic test_rtx_queue();
+    rtx_errors_body();
+    rtx_mixed_body();
+    finish_test();
+  endtask
+
+  // ----------------------------------------------------------------
   //  Run selection
   // ----------------------------------------------------------------
 
@@ -2457,6 +2477,7 @@ module txe_tb;
       "rtx":          begin run_limit = 150000; test_rtx();          end
       "rtx_errors":   begin run_limit = 60000;  test_rtx_errors();   end
       "rtx_mixed":    begin run_limit = 150000; test_rtx_mixed();    end
+      "rtx_queue":    begin run_limit = 210000; test_rtx_queue();    end
       "stress":       begin run_limit = 200000; test_stress();       end
       "ahb":          begin run_limit = 150000; test_ahb();          end
       "core_reset":   begin run_limit = 120000; test_core_reset();   end
