@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-#  clocks.tcl   Clock network queries for the tree stages
+#  clocks.tcl   Clock queries and repair steps shared by stages
 # ------------------------------------------------------------------
 
 proc driver_of {net} {
@@ -111,10 +111,20 @@ proc hold_buffer_share {} {
     }
     set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     set all [expr {$all + $area}]
-    if {[string match hold* [$inst getName]]} {
+    if {[regexp {^(eco_)?hold} [$inst getName]]} {
       set hold [expr {$hold + $area}]
       incr count
     }
   }
   puts [format "Hold buffers: %d cells, %.1f um2, %.2f %% of cell area" $count $hold [expr {100.0 * $hold / $all}]]
+}
+
+# Design repair of the nets that the func constraints hold constant,
+# with margins for the routes still to come
+proc test_net_repair {estimate} {
+  unset_case_analysis [get_ports $::case_ports]
+  estimate_parasitics $estimate
+  repair_design -slew_margin $::test_net_margin -cap_margin $::test_net_margin
+  read_sdc $::sdc_file
+  estimate_parasitics $estimate
 }

@@ -170,13 +170,11 @@ read_sdc $sdc_file
 estimate_parasitics -placement
 
 # The clock gates' test enables and the shift decode are constant in
-# every mode's constraints, so design repair would pass them by; the
-# case analysis is lifted while they are buffered. Run 9 left them at
-# up to 1.12 ns of slew.
-unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design
-read_sdc $sdc_file
-estimate_parasitics -placement
+# the func constraints, which leave their wires out of the estimate, so
+# design repair would pass them by. The case analysis is lifted and the
+# wires estimated again while they are buffered; run 9 left them at up
+# to 1.12 ns of slew.
+test_net_repair -placement
 
 repair_timing -setup -setup_margin 0
 unset_dont_use $hold_cells

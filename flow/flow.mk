@@ -36,7 +36,8 @@ endef
 #   8_capture        7_cts, capture constraints, test-mode balance, hold
 #   9_shift          8_capture, shift constraints, hold
 #   10_route         9_shift, constraints, routing
-#   11_eco           10_route, rerouting of the nets the check names
+#   eco_hold         10_route, hold of each mode and corner, extracted
+#   11_eco           10_route, eco_hold, hold cells and rerouting
 #   txe_final        11_eco, constraints, final reports
 
 $(PNR_DIR)/1_floorplan.sha1: $(PNR_NETLIST) FORCE
@@ -90,8 +91,35 @@ $(PNR_DIR)/10_route.sha1: $(PNR_DIR)/9_shift.odb FORCE
 $(PNR_DIR)/10_route.odb $(PNR_DIR)/10_route.def &: $(PNR_DIR)/10_route.sha1
 	$(call pnr_stage,10_route,route.tcl)
 
-$(PNR_DIR)/11_eco.sha1: $(PNR_DIR)/10_route.odb FORCE
-	$(call stamp,$(call hash,$< $(PNR_SDC) $(PNR_SETUP) flow/clocks.tcl flow/eco.tcl))
+# Hold of the extracted layout in each mode, one corner a session, the
+# three corners of a mode side by side
+ECO_MODES   := func capture shift
+ECO_CORNERS := slow typical fast
+ECO_HOLD     = $(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS),$(PNR_DIR)/eco_hold_$(mode)_$(corner).txt))
+ECO_SLEW     = $(subst eco_hold_,eco_slew_,$(ECO_HOLD))
+
+$(PNR_DIR)/eco_hold.sha1: $(PNR_DIR)/10_route.odb FORCE
+	$(call stamp,$(call hash,$< $(PNR_SETUP) flow/eco_hold.tcl constraints/txe_func.sdc constraints/txe_capture.sdc constraints/txe_shift.sdc))
+$(ECO_HOLD) $(ECO_SLEW) &: $(PNR_DIR)/eco_hold.sha1
+	@rm -f $(ECO_HOLD) $(ECO_SLEW)
+	@failed=0; \
+	for mode in $(ECO_MODES); do \
+	    pids=""; \
+	    for corner in $(ECO_CORNERS); do \
+	        $(PNR_ENV) PNR_STAGE=eco_hold PNR_MODE=$$mode PNR_CORNER=$$corner $(LAYOUT_RUN) flow/eco_hold.tcl \
+	            >$(PNR_DIR)/eco_hold_$${mode}_$$corner.log 2>&1 & \
+	        pids="$$pids $$!"; \
+	    done; \
+	    for pid in $$pids; do wait $$pid || failed=1; done; \
+	done; \
+	for file in $(ECO_HOLD) $(ECO_SLEW); do \
+	    test -f $$file || { echo "$$file missing, see the session logs eco_hold_*.log"; failed=1; }; \
+	done; \
+	test $$failed -eq 0
+	@grep -h '^ECO hold\|^ECO slew' $(PNR_DIR)/eco_hold_*.log
+
+$(PNR_DIR)/11_eco.sha1: $(PNR_DIR)/10_route.odb $(ECO_HOLD) $(ECO_SLEW) FORCE
+	$(call stamp,$(call hash,$< $(ECO_HOLD) $(ECO_SLEW) $(PNR_SDC) $(PNR_SETUP) flow/clocks.tcl flow/eco.tcl))
 $(PNR_DIR)/11_eco.odb $(PNR_DIR)/11_eco.def &: $(PNR_DIR)/11_eco.sha1
 	$(call pnr_stage,11_eco,eco.tcl)
 

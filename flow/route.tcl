@@ -22,8 +22,11 @@ set_global_routing_layer_adjustment M2 $route_adjust_m2
 set_global_routing_layer_adjustment M3-M7 $route_adjust_upper
 global_route -congestion_report_file $build_dir/10_route_congestion.rpt
 
-# Setup at SS on the routes, then hold at FF for what setup repair moved
+# Design repair of the test nets on the routes, setup at SS, then hold
+# at FF for what both moved. Design repair after the setup repair, in
+# layout run 13, cost 88 ps of setup.
 estimate_parasitics -global_routing
+test_net_repair -global_routing
 repair_timing -setup -setup_margin 0
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin

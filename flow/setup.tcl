@@ -46,7 +46,7 @@ proc corner_libraries {process} {
   return $files
 }
 set liberty_files [corner_libraries SS]
-set corner_files  [dict create slow $liberty_files fast [corner_libraries FF]]
+set corner_files  [dict create slow $liberty_files typical [corner_libraries TT] fast [corner_libraries FF]]
 
 # The slow corner alone, or both corners from the clock tree on
 proc read_libraries {{corners {}}} {
@@ -226,6 +226,14 @@ set north_units        {^(u_payq[./]|u_sched[./]|u_egress[./]|lane\\?\[)}
 set place_density      0.60
 set port_buffer_cell   BUFx4_ASAP7_75t_R
 set clock_ports        {core_clk fabric_clk scan_clk}
+
+# Ports that the func constraints hold by case analysis, and the slew
+# and capacitance margin in percent for the nets they hold constant.
+# scan_in stays held: lifting it too in layout run 14 left the setup
+# repair at global route at -40.6 ps against -6.8, so the ECO buffers
+# its nets instead.
+set case_ports         {test_mode scan_en scan_clk}
+set test_net_margin    20
 set dont_use_cells     {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 
 # ------------------------------------------------------------------
@@ -260,6 +268,25 @@ set hold_margin         10
 set hold_cells          {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}
 set mode_sdcs           {func constraints/txe_func.sdc shift constraints/txe_shift.sdc
                          capture constraints/txe_capture.sdc}
+
+# ------------------------------------------------------------------
+#  ECO
+# ------------------------------------------------------------------
+
+# Hold left under this margin after routing, in any mode at any corner
+# of the extracted layout, gets delay cells on the routed database. At
+# 3 ps, sign-off still found a test-enable pin 1.4 ps short in run 12,
+# where the flow read +3.7 ps; at 6 ps the router left one violation in
+# run 16's first ECO. A cell is taken as 12 ps at FF and 25 ps at SS,
+# and the setup slack that remains at the pin must keep 10 ps.
+set eco_hold_margin     5
+set eco_hold_cell       HB1xp67_ASAP7_75t_R
+set eco_cell_fast       12.0
+set eco_cell_slow       25.0
+set eco_setup_keep      10.0
+
+# Pins over this slew, 10 ps inside the constraints' 150 ps, are listed
+set eco_slew_limit      140
 
 # ------------------------------------------------------------------
 #  Routing and fill

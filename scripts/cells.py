@@ -198,7 +198,7 @@ if __name__ == "__main__":
     parser = argparse.ArgumentParser(description="Cell mix, hold cells, group balance, utilization")
     parser.add_argument("--layout", required=True, help="DEF of the routed layout")
     parser.add_argument("--place-log", required=True, help="log of the first placement")
-    parser.add_argument("--hold-pattern", default=r"^hold\d+$",
+    parser.add_argument("--hold-pattern", default=r"^(eco_)?hold_?\d+$",
                         help="names the hold repair gives its cells")
     parser.add_argument("--results", required=True)
     options = parser.parse_args()

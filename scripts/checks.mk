@@ -6,10 +6,10 @@
         skew skew-bad cells cells-bad ir ir-bad
 
 CHECK_DIR       ?= build/checks
-CHECK_DEF       ?= build/pnr/txe_final.def
-CHECK_CHAINS    ?= build/pnr/scan_chains.txt
-CHECK_SOURCES   ?= build/pnr/power_sources.toml
-CHECK_PLACE_LOG ?= build/pnr/4_global_place.log
+CHECK_DEF       ?= $(PNR_DIR)/txe_final.def
+CHECK_CHAINS    ?= $(PNR_DIR)/scan_chains.txt
+CHECK_SOURCES   ?= $(PNR_DIR)/power_sources.toml
+CHECK_PLACE_LOG ?= $(PNR_DIR)/4_global_place.log
 CHECK_SYNTH     ?= $(SYN_DIR)/txe_synth.v
 CHECK_TIMEOUT   ?= 900
 CHECK_PARASITICS = $(CHECK_DIR)/parasitics
