@@ -148,9 +148,9 @@ bench: $(BENCH_DIR)/passed
 SIGNOFF_CONFIG := signoff/txe.toml
 SIGNOFF_JOBS   ?= 8
 
-# Bench, mutants and the lock, from the sources alone
+# Bench, coverage, mutants and the lock, from the sources alone
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	    --out build/signoff/function
 
 # Constraints and taps on the placed design

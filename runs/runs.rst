@@ -10,7 +10,8 @@ Slacks in ps, setup at SS and hold at FF in func; overflow in tracks
 over the adjusted global-route capacity; cell area of the standard
 cells without taps or fill, in um2. Runs 2 to 5 place the netlist with
 the rebalanced scan groups (placement record). Records: placement in
-``place_lanes2.rst``, trees in ``cts.rst``, routing in ``route.rst``.
+``place_lanes2.rst``, trees in ``cts.rst``, routing in ``route.rst``,
+runs 10 to 16 in ``closure.rst``.
 
 =====  ====================  ==========  ==========  ==========  ==========  =====  ==========
 Run    Stage reached         WNS         TNS         Hold WNS    Overflow    DRC    Cell area
@@ -30,6 +31,13 @@ Run    Stage reached         WNS         TNS         Hold WNS    Overflow    DRC
 7      final, extracted      -6.20       -6.2        +4.41       13,682      0      16,202
 8      final, extracted      -37.37      -470.0      +2.62       --          0      16,563
 9      final, extracted      -8.16       -33.1       -0.01       --          0      16,416
+10     final, extracted      -5.24       -5.2        +6.64       --          0      15,520
+11     final, extracted      +7.26       0.0         +0.11       --          0      15,792
+12     final, extracted      -5.12       -5.1        +3.10       --          0      15,855
+13     final, extracted      -92.56      -801.5      +7.12       --          0      --
+14     global route          -65.19      -2,973.3    -0.57       --          --     --
+15     ECO                   --          --          --          --          8,574  --
+16     final, extracted      -5.12       -5.1        +5.31       --          0      15,855
 =====  ====================  ==========  ==========  ==========  ==========  =====  ==========
 
 Run 1 is the existing flow on its four-lane outline; run 3 was dropped
@@ -47,5 +55,12 @@ and routes clean.
 Run 8 adds the egress control-bit reset and a buffer at every port. The
 buffers moved the placement enough to put the locator's pairwise distance
 compares 37 ps short, so run 9 keeps the reset and drops the port buffers.
-Run 9 is the layout of record: 7.43 % of its cell area is hold cells, and
-its sign-off run is recorded in ``signoff_run9.rst``.
+Run 9's sign-off run is recorded in ``signoff_run9.rst``; 7.43 % of its
+cell area was hold cells.
+
+Runs 10 to 16 (record in ``closure.rst``) stitch the chains by clock gate,
+take the port handshakes off the gate enables, repair the test nets,
+buffer every port and add the routed ECO stage. Run 13 put design repair
+after setup repair at global route and was dropped; run 14 was stopped at
+global route; run 15's ECO did not route. Run 16 is the layout of record,
+and its sign-off run is recorded in ``signoff_run16.rst``.
