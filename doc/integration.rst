@@ -95,16 +95,15 @@ in a router session that loads only its own corner's libraries and SPEF, with
 the SRAMs' typical view at every corner. The models are written from the func
 constraints with the ``set_driving_cell`` line taken out, so the parent's own
 drivers are not counted twice. With ``test_mode`` and ``scan_en`` held low,
-the scan ports carry no arcs. The area in the models is the cell area
-(38,906 um2), not the die's. The kit has one extraction RC model, so the
+the scan ports carry no arcs. The area in the models is the instances' area
+(38,346 um2 in run 16), not the die's. The kit has one extraction RC model, so the
 three SPEF files hold the same values, and a comment below each header line
 names its corner.
 
-The following table gives the models' figures for routed run 9, at a sharp
+The following table gives the models' figures for layout run 16, at a sharp
 clock edge and with no load outside the block. The clock-to-output column is
-the slowest ``core_clk`` output (``dma_data[53]``). The SS minimum period is
-8.2 ps over the 677.9 ps clock, which is the setup miss inside the block that
-run 9 reports at SS.
+the slowest ``core_clk`` output (``seg_tuser[124]`` at SS, ``seg_tuser[116]``
+at TT and FF). The SS minimum period is 6.9 ps inside the 677.9 ps clock.
 
 .. list-table::
    :header-rows: 1
@@ -115,17 +114,17 @@ run 9 reports at SS.
      - Clock to output (ps)
      - ``core_clk`` minimum period (ps)
    * - SS
-     - 294.0 to 368.2
-     - 601.9
-     - 686.1
+     - 294.5 to 366.6
+     - 619.4
+     - 671.0
    * - TT
-     - 209.7 to 279.2
-     - 447.1
-     - 539.7
+     - 215.1 to 274.3
+     - 456.9
+     - 477.8
    * - FF
-     - 162.8 to 229.8
-     - 359.6
-     - 434.3
+     - 167.1 to 222.3
+     - 366.4
+     - 462.8
 
 2 Outline and pins
 ==================
