@@ -158,9 +158,9 @@ early: early-def
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/6_place.def -j $(SIGNOFF_JOBS) \
 	    --out build/signoff/early
 
-# Every check on the routed layout, then the project's own checks
-signoff: layout
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/txe
+# Every check on the routed layout and its views, then the project's own checks
+signoff: layout views
+	signoff run $(SIGNOFF_CONFIG) -D pnr=$(PNR_DIR) -j $(SIGNOFF_JOBS) --out build/signoff/txe
 	$(MAKE) --no-print-directory checks
 
 # ------------------------------------------------------------------

@@ -96,8 +96,11 @@ Run    Setup (ps)    Hold (ps)   Hold cells   Sign-off slack    Sign-off slew pi
 11     +7.26         +0.11       2.78 %       capture hold      535 func, 551 test
 12     -5.12         +3.10       3.04 %       shift hold -1.4   21 func, 21 test
 13     -92.56        +7.12       2.97 %       not run           not run
-16     -5.12         +5.31       3.04 %       see below         see below
+16     -5.12         +5.31       3.04 %       every item pass   21 func, 21 test
 =====  ============  ==========  ===========  ================  ===================
 
-Sign-off passed setup in every mode on runs 11 and 12, where the flow's
-own final report still showed -5.1 ps on the intake's descriptor inputs.
+Sign-off passed setup in every mode on runs 11, 12 and 16, where the
+flow's own final report still showed -5.1 ps on the intake's descriptor
+inputs. On run 16 it passed hold as well, in every mode at every corner
+(+5.89 ps setup and +1.6 ps hold at worst); its full run is recorded in
+``signoff_run16.rst``.
