@@ -75,6 +75,14 @@ the cells' own shapes or where they meet, not from the router's wires. The
 deck ran on 126 of the die's 630 windows, so other windows were not
 checked.
 
+With the pending list brought up to date, the timing, slew, DRC and record
+checks ran again on the same layout (``--only
+slack,electrical,drc,goals,record --record``, ``build/signoff/final16``):
+slack passed 54 of 54 items, and electrical and drc were open on the items
+above. The goals check of that run stopped with an error, since the bench,
+which measures its figures, was not in the run; the full run above judged
+it.
+
 The mutant check left six survivors, all in clock-gate enables, SRAM chip
 enables and the shift-phase counter; they are listed with their reasons in
 the Rosefish-TXE Test Plan, section 3. Every open item stands in
