@@ -123,3 +123,13 @@ max    = 16
 [[goal]]
 figure = "bench_retransmit_latency_cycles"
 max    = 11
+
+# ------------------------------------------------------------------
+#  Outline, frozen with the RTL
+# ------------------------------------------------------------------
+
+# The 2:1 die that 63% starting utilization gives at two lanes:
+# 348.84 x 174.42 um (core 344.52 x 172.26 um).
+[[goal]]
+figure = "die_area_um2"
+max    = 60845
