@@ -167,10 +167,10 @@ signoff: layout views
 #  Layout gate and equivalence of the routed netlist
 # ------------------------------------------------------------------
 
-flow-gate: $(PNR_DIR)/txe_final.odb
+flow-gate: $(PNR_DIR)/txe_final.odb $(FINAL_TIMING)
 	$(PNR_ENV) PNR_STAGE=gate $(LAYOUT_RUN) flow/gate.tcl >$(PNR_DIR)/gate.log 2>&1 \
 	    || { tail -20 $(PNR_DIR)/gate.log; exit 1; }
-	python3 scripts/flow_gate.py $(PNR_DIR)/gate.txt $(PNR_DIR)/11_eco_drc.rpt signoff/pending
+	python3 scripts/flow_gate.py $(PNR_DIR)/gate.txt $(PNR_DIR)/11_eco_drc.rpt signoff/pending $(FINAL_TIMING)
 
 flow-gate-bad:
 	@if python3 scripts/flow_gate.py tests/cases/flow_gate_bad/gate.txt \

@@ -125,6 +125,6 @@ proc test_net_repair {estimate} {
   unset_case_analysis [get_ports $::case_ports]
   estimate_parasitics $estimate
   repair_design -slew_margin $::test_net_margin -cap_margin $::test_net_margin
-  read_sdc $::sdc_file
   estimate_parasitics $estimate
+  read_sdc $::timing_sdc
 }

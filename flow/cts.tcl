@@ -166,8 +166,7 @@ report_branch "after the tree" $register_pins $sram_pins
 # The port delays count from the registers' mean arrival once the tree
 # is built, so the constraints are read again
 set ::clock_tree_built 1
-read_sdc $sdc_file
-estimate_parasitics -placement
+estimate_timing -placement
 
 # The clock gates' test enables and the shift decode are constant in
 # the func constraints, which leave their wires out of the estimate, so
@@ -183,7 +182,7 @@ detailed_placement
 check_placement
 connect_supplies
 
-estimate_parasitics -placement
+estimate_timing -placement
 report_clock_skew -clock core_clk
 report_clock_latency -clock core_clk
 report_branch "after repair" $register_pins $sram_pins

@@ -11,8 +11,8 @@ set corner $::env(PNR_CORNER)
 # generated shift clocks take latency from both
 set ::clock_tree_built 1
 load_stage 10_route [list $corner]
+extract_timing
 read_timing [dict get $mode_sdcs $mode]
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 
 # ------------------------------------------------------------------
 #  Endpoints under the margin

@@ -15,20 +15,15 @@ write_def     $build_dir/txe_final.def
 write_verilog $build_dir/txe_final.v
 write_db      $build_dir/txe_final.odb
 
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+# Skew, slew and the tree after extraction; slack comes from one session
+# a mode and corner (final_timing.tcl)
+extract_timing
+read_sdc $sdc_file
 
 # ------------------------------------------------------------------
 #  Reports
 # ------------------------------------------------------------------
 
-report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded \
-  > $build_dir/txe_final_setup.rpt
-report_checks -path_delay min -group_path_count 20 -sort_by_slack \
-  > $build_dir/txe_final_hold.rpt
-report_worst_slack -max
-report_tns -max
-report_worst_slack -min
-report_tns -min
 report_clock_skew -clock core_clk
 report_check_types -max_slew -max_capacitance -violators
 report_design_area

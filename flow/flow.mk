@@ -2,7 +2,7 @@
 #  flow.mk   Layout stages of txe, floorplan to GDS
 # ------------------------------------------------------------------
 
-.PHONY: pnr-floorplan pnr-pdn pnr-place pnr-cts pnr-route pnr-final gds layout \
+.PHONY: pnr-floorplan pnr-pdn pnr-place pnr-cts pnr-route pnr-final final-timing gds layout \
         pnr-picture early-def check-floorplan check-floorplan-bad
 
 PNR_DIR     ?= build/pnr
@@ -91,6 +91,26 @@ $(PNR_DIR)/10_route.sha1: $(PNR_DIR)/9_shift.odb FORCE
 $(PNR_DIR)/10_route.odb $(PNR_DIR)/10_route.def &: $(PNR_DIR)/10_route.sha1
 	$(call pnr_stage,10_route,route.tcl)
 
+# $(call mode_corner_sessions,STAGE,SCRIPT,FILES): one session for each
+# mode and corner, the three corners of a mode side by side; every file
+# named must then exist
+define mode_corner_sessions
+@failed=0; \
+for mode in $(ECO_MODES); do \
+    pids=""; \
+    for corner in $(ECO_CORNERS); do \
+        $(PNR_ENV) PNR_STAGE=$(1) PNR_MODE=$$mode PNR_CORNER=$$corner $(LAYOUT_RUN) flow/$(2) \
+            >$(PNR_DIR)/$(1)_$${mode}_$$corner.log 2>&1 & \
+        pids="$$pids $$!"; \
+    done; \
+    for pid in $$pids; do wait $$pid || failed=1; done; \
+done; \
+for file in $(3); do \
+    test -f $$file || { echo "$$file missing, see the session logs $(1)_*.log"; failed=1; }; \
+done; \
+test $$failed -eq 0
+endef
+
 # Hold of the extracted layout in each mode, one corner a session, the
 # three corners of a mode side by side
 ECO_MODES   := func capture shift
@@ -102,20 +122,7 @@ $(PNR_DIR)/eco_hold.sha1: $(PNR_DIR)/10_route.odb FORCE
 	$(call stamp,$(call hash,$< $(PNR_SETUP) flow/eco_hold.tcl constraints/txe_func.sdc constraints/txe_capture.sdc constraints/txe_shift.sdc))
 $(ECO_HOLD) $(ECO_SLEW) &: $(PNR_DIR)/eco_hold.sha1
 	@rm -f $(ECO_HOLD) $(ECO_SLEW)
-	@failed=0; \
-	for mode in $(ECO_MODES); do \
-	    pids=""; \
-	    for corner in $(ECO_CORNERS); do \
-	        $(PNR_ENV) PNR_STAGE=eco_hold PNR_MODE=$$mode PNR_CORNER=$$corner $(LAYOUT_RUN) flow/eco_hold.tcl \
-	            >$(PNR_DIR)/eco_hold_$${mode}_$$corner.log 2>&1 & \
-	        pids="$$pids $$!"; \
-	    done; \
-	    for pid in $$pids; do wait $$pid || failed=1; done; \
-	done; \
-	for file in $(ECO_HOLD) $(ECO_SLEW); do \
-	    test -f $$file || { echo "$$file missing, see the session logs eco_hold_*.log"; failed=1; }; \
-	done; \
-	test $$failed -eq 0
+	$(call mode_corner_sessions,eco_hold,eco_hold.tcl,$(ECO_HOLD) $(ECO_SLEW))
 	@grep -h '^ECO hold\|^ECO slew' $(PNR_DIR)/eco_hold_*.log
 
 $(PNR_DIR)/11_eco.sha1: $(PNR_DIR)/10_route.odb $(ECO_HOLD) $(ECO_SLEW) FORCE
@@ -127,6 +134,19 @@ $(PNR_DIR)/txe_final.sha1: $(PNR_DIR)/11_eco.odb FORCE
 	$(call stamp,$(call hash,$< $(PNR_SDC) $(PNR_SETUP) flow/clocks.tcl flow/final.tcl))
 $(PNR_DIR)/txe_final.def $(PNR_DIR)/txe_final.v $(PNR_DIR)/txe_final.odb &: $(PNR_DIR)/txe_final.sha1
 	$(call pnr_stage,txe_final,final.tcl)
+
+# Extracted timing of the final layout in each mode and corner, as
+# sign-off times it
+FINAL_TIMING = $(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS),$(PNR_DIR)/txe_final_$(mode)_$(corner).txt))
+
+$(PNR_DIR)/final_timing.sha1: $(PNR_DIR)/txe_final.odb FORCE
+	$(call stamp,$(call hash,$< $(PNR_SETUP) flow/final_timing.tcl constraints/txe_func.sdc constraints/txe_capture.sdc constraints/txe_shift.sdc))
+$(FINAL_TIMING) &: $(PNR_DIR)/final_timing.sha1
+	@rm -f $(FINAL_TIMING)
+	$(call mode_corner_sessions,final_timing,final_timing.tcl,$(FINAL_TIMING))
+
+final-timing: $(FINAL_TIMING)
+	@grep -h '^Final timing' $(PNR_DIR)/final_timing_*.log
 
 pnr-floorplan: $(PNR_DIR)/1_floorplan.odb
 pnr-pdn: $(PNR_DIR)/3_pdn.odb
@@ -141,8 +161,9 @@ pnr-route: $(PNR_DIR)/10_route.odb
 	@grep -h '^Fabric root\|^worst slack\|^tns\|^Hold buffers\|GRT-9010\|GRT-0096\|DRT-0199\|violations' \
 	    $(PNR_DIR)/8_capture.log $(PNR_DIR)/9_shift.log $(PNR_DIR)/10_route.log
 
-pnr-final: $(PNR_DIR)/txe_final.def
-	@grep -h '^worst slack\|^tns\|^Design area\|^Hold buffers\|^SRAM branch' $(PNR_DIR)/txe_final.log
+pnr-final: $(PNR_DIR)/txe_final.def $(FINAL_TIMING)
+	@grep -h '^Design area\|^Hold buffers\|^SRAM branch' $(PNR_DIR)/txe_final.log
+	@grep -h '^Final timing' $(PNR_DIR)/final_timing_*.log
 
 # ------------------------------------------------------------------
 #  GDS

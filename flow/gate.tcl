@@ -45,8 +45,4 @@ foreach net {VDD VSS} {
   }
 }
 
-# Timing after extraction
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
-puts $facts "setup_wns_ps [sta::format_time [sta::worst_slack_cmd max] 2]"
-puts $facts "hold_wns_ps [sta::format_time [sta::worst_slack_cmd min] 2]"
 close $facts

@@ -19,7 +19,7 @@ set_dont_use $dont_use_cells
 unset_dont_use $hold_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
-estimate_parasitics -placement
+estimate_timing -placement
 
 # ------------------------------------------------------------------
 #  Fabric root in test modes
@@ -58,7 +58,7 @@ detailed_placement
 check_placement
 connect_supplies
 
-estimate_parasitics -placement
+estimate_timing -placement
 report_worst_slack -min
 report_tns -min
 report_worst_slack -max

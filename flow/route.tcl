@@ -22,10 +22,11 @@ set_global_routing_layer_adjustment M2 $route_adjust_m2
 set_global_routing_layer_adjustment M3-M7 $route_adjust_upper
 global_route -congestion_report_file $build_dir/10_route_congestion.rpt
 
-# Design repair of the test nets on the routes, setup at SS, then hold
-# at FF for what both moved. Design repair after the setup repair, in
-# layout run 13, cost 88 ps of setup.
-estimate_parasitics -global_routing
+# Design repair of every net and then of the test nets on the routes,
+# setup at SS, then hold at FF for what they moved. Design repair after
+# the setup repair, in layout run 13, cost 88 ps of setup.
+estimate_timing -global_routing
+repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
 test_net_repair -global_routing
 repair_timing -setup -setup_margin 0
 unset_dont_use $hold_cells
@@ -36,7 +37,7 @@ check_placement
 connect_supplies
 
 global_route -congestion_report_file $build_dir/10_route_congestion.rpt
-estimate_parasitics -global_routing
+estimate_timing -global_routing
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min

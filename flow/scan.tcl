@@ -315,6 +315,109 @@ while {$spread > $scan_balance} {
 }
 
 # ------------------------------------------------------------------
+#  Chain order near the ports
+# ------------------------------------------------------------------
+
+proc chain_ports_centre {chain} {
+  set x 0.0
+  set y 0.0
+  foreach name [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+    set box [[lindex [[$::block findBTerm $name] getBPins] 0] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 4.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 4.0}]
+  }
+  list $x $y
+}
+
+proc distance {from to} {
+  expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
+}
+
+# Visiting order of the positions 0 to count-1 of a path that leaves
+# position start and returns beside it: every other position outward on
+# one side and back, then the same on the other side. No step spans
+# more than two positions.
+proc double_back {count start} {
+  set order [list $start]
+  set left_out {}
+  set left_back {}
+  for {set index [expr {$start - 1}]} {$index >= 0} {incr index -1} {
+    if {($start - $index) % 2 == 0} {
+      lappend left_out $index
+    } else {
+      set left_back [linsert $left_back 0 $index]
+    }
+  }
+  set right_out {}
+  set right_back {}
+  for {set index [expr {$start + 1}]} {$index < $count} {incr index} {
+    if {($index - $start) % 2 == 1} {
+      lappend right_out $index
+    } else {
+      set right_back [linsert $right_back 0 $index]
+    }
+  }
+  concat $order $left_out $left_back $right_out $right_back
+}
+
+# A chain starts at the clock gate nearest its ports and ends beside it,
+# so that neither scan_in nor scan_out crosses the die to its first or
+# last register. The gates keep their registers together, and the trees
+# their order, each tree leaving and returning near the ports.
+proc port_tour {links ports} {
+  set segments {}
+  set previous ""
+  foreach link $links {
+    set tree [lindex $link 0]
+    if {$tree ne $previous} {
+      lappend segments {}
+      set previous $tree
+    }
+    lset segments end [concat [lindex $segments end] [list $link]]
+  }
+
+  set result {}
+  foreach segment $segments {
+    set blocks {}
+    set previous ""
+    foreach link $segment {
+      if {[lindex $link 2] ne $previous} {
+        lappend blocks {}
+        set previous [lindex $link 2]
+      }
+      lset blocks end [concat [lindex $blocks end] [list $link]]
+    }
+    set nearest 0
+    set best ""
+    for {set index 0} {$index < [llength $blocks]} {incr index} {
+      foreach link [lindex $blocks $index] {
+        set gap [distance [location [lindex $link 1]] $ports]
+        if {$best eq "" || $gap < $best} {
+          set best $gap
+          set nearest $index
+        }
+      }
+    }
+    set here $ports
+    set tour [double_back [llength $blocks] $nearest]
+    foreach index $tour {
+      set block [lindex $blocks $index]
+      if {$index == [lindex $tour end] && [llength $tour] > 1} {
+        set reverse [expr {[distance [location [lindex $block 0 1]] $ports] < [distance [location [lindex $block end 1]] $ports]}]
+      } else {
+        set reverse [expr {[distance [location [lindex $block end 1]] $here] < [distance [location [lindex $block 0 1]] $here]}]
+      }
+      if {$reverse} {
+        set block [lreverse $block]
+      }
+      set result [concat $result $block]
+      set here [location [lindex $block end 1]]
+    }
+  }
+  return $result
+}
+
+# ------------------------------------------------------------------
 #  Chains
 # ------------------------------------------------------------------
 
@@ -356,7 +459,7 @@ for {set group 0} {$group < $scan_groups} {incr group} {
     }
     foreach gate [serpentine $centres] {
       foreach flop [serpentine [located [dict get $by_gate $gate]]] {
-        lappend order [list $tree $flop]
+        lappend order [list $tree $flop $gate]
       }
     }
   }
@@ -366,7 +469,7 @@ for {set group 0} {$group < $scan_groups} {incr group} {
     set chain [expr {$group * $chains_per_group + $index}]
     set first [expr {$index * $total / $chains_per_group}]
     set last  [expr {($index + 1) * $total / $chains_per_group - 1}]
-    set links [lrange $order $first $last]
+    set links [port_tour [lrange $order $first $last] [chain_ports_centre $chain]]
 
     # Tail off a synchronizer's first stage
     set tail [expr {[llength $links] - 1}]
@@ -380,7 +483,7 @@ for {set group 0} {$group < $scan_groups} {incr group} {
     set position 0
     set launch ""
     foreach link $links {
-      lassign $link tree flop
+      lassign $link tree flop gate
       if {$previous_tree ne "" && $tree ne $previous_tree} {
         # Lockup latch on the launching register's clock
         set latch [new_cell $lockup_cell "scan_lockup_${chain}_$position" [location $launch]]

@@ -89,11 +89,38 @@ proc connect_supplies {} {
   global_connect
 }
 
+# Extraction for timing as sign-off takes it: the cut layers get the
+# kit's via resistances, which the technology LEF leaves at zero, and one
+# corner is loaded a session. Layout run 16 read 11 ps less setup slack
+# without them.
+proc extract_timing {} {
+  set rc [open $::platform_dir/setRC.tcl]
+  set tech [ord::get_db_tech]
+  foreach {all layer kilohms} [regexp -all -inline -line {^set_layer_rc -via (V\d) -resistance (\S+)} [read $rc]] {
+    [$tech findLayer $layer] setResistance [expr {1000.0 * $kilohms}]
+  }
+  close $rc
+  extract_parasitics -for_timing -ext_model_file $::platform_dir/rcx_patterns.rules
+}
+
 proc read_timing {{sdc ""}} {
-  read_sdc [expr {$sdc eq "" ? $::sdc_file : $sdc}]
+  set ::timing_sdc [expr {$sdc eq "" ? $::sdc_file : $sdc}]
+  read_sdc $::timing_sdc
   source $::platform_dir/setRC.tcl
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+}
+
+# Wires estimated, then the constraints read again: once the tree is
+# built, the port delays take the register nearest the mean clock
+# arrival as their reference, and a choice made on arrivals without
+# wires stood up to 6 ps from it, so that hold repair put delay cells
+# on input paths that sign-off found 40 ps clear.
+proc estimate_timing {kind} {
+  estimate_parasitics $kind
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    read_sdc $::timing_sdc
+  }
 }
 
 # ------------------------------------------------------------------
@@ -291,6 +318,11 @@ set eco_slew_limit      140
 # ------------------------------------------------------------------
 #  Routing and fill
 # ------------------------------------------------------------------
+
+# Design repair on the global routes aims this far inside the slew and
+# capacitance limits, in percent: the detailed routes of layout run 16
+# came out up to 34 ps over the 150 ps limit on repair buffers' nets
+set route_repair_margin 20
 
 # Capacity kept back in global routing: M2 serves the cells' pins
 set route_adjust_m2     0.5

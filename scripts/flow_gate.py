@@ -7,14 +7,17 @@ import sys
 from pathlib import Path
 
 facts_path, drc_path, pending_path = (Path(arg) for arg in sys.argv[1:4])
+timing_paths = [Path(arg) for arg in sys.argv[4:]]
 
-# Facts
+# Facts; a figure given by several files (one for each mode and corner)
+# takes its worst value
 facts = {}
-for line in facts_path.read_text().splitlines():
-    match = re.fullmatch(r"(\w+) (-?[\d.]+)", line.strip())
-    if not match:
-        sys.exit(f"flow gate: cannot read '{line}' in {facts_path}")
-    facts[match[1]] = float(match[2])
+for path in [facts_path] + timing_paths:
+    for line in path.read_text().splitlines():
+        match = re.fullmatch(r"(\w+) (-?[\d.]+)", line.strip())
+        if not match:
+            sys.exit(f"flow gate: cannot read '{line}' in {path}")
+        facts[match[1]] = min(float(match[2]), facts.get(match[1], float("inf")))
 needed = ["placement_legal", "macros_illegal", "supply_VDD_connected",
           "supply_VSS_connected", "setup_wns_ps", "hold_wns_ps"]
 missing = [key for key in needed if key not in facts]
