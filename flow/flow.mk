@@ -2,7 +2,7 @@
 #  flow.mk   Layout stages of txe, floorplan to GDS
 # ------------------------------------------------------------------
 
-.PHONY: pnr-floorplan pnr-pdn pnr-place pnr-cts pnr-route pnr-final final-timing gds layout \
+.PHONY: pnr-floorplan pnr-pdn pnr-place pnr-cts pnr-route pnr-final final-timing gds layout floorplan-picture \
         pnr-picture early-def check-floorplan check-floorplan-bad
 
 PNR_DIR     ?= build/pnr
@@ -208,7 +208,21 @@ $(PNR_DIR)/txe_final.png: $(PNR_DIR)/txe_final.def flow/picture.tcl $(PNR_SETUP)
 	    $(PIN) openroad -threads $(THREADS) -no_splash -exit flow/picture.tcl \
 	    >$(PNR_DIR)/picture_final.log 2>&1 || { tail -20 $(PNR_DIR)/picture_final.log; exit 1; }
 
+# The routed design without wires: macros, and the cells coloured by unit.
+# It needs a Python with the layout viewer's module.
+PYTHON_EXE ?= python3
+NORTH_BAND := $(shell awk '$$2 == "north_band" {print $$3}' flow/setup.tcl)
+PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+               $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+               $(foreach macro,fakeram_256x128 fakeram_256x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+
+$(PNR_DIR)/txe_floorplan.png: $(PNR_DIR)/txe_final.def scripts/layout_picture.py flow/setup.tcl
+	$(PIN) $(PYTHON_EXE) scripts/layout_picture.py --def $< --lef $(PICTURE_LEFS) \
+	    --north-band $(NORTH_BAND) --png $@
+
 pnr-picture: $(PNR_DIR)/txe_place.png
+
+floorplan-picture: $(PNR_DIR)/txe_floorplan.png
 
 # ------------------------------------------------------------------
 #  Floorplan check
