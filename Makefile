@@ -162,6 +162,7 @@ early: early-def
 signoff: layout views
 	signoff run $(SIGNOFF_CONFIG) -D pnr=$(PNR_DIR) -j $(SIGNOFF_JOBS) --out build/signoff/txe
 	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory views-ir VIEWS_SIGNOFF=build/signoff/txe
 
 # ------------------------------------------------------------------
 #  Layout gate and equivalence of the routed netlist

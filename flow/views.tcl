@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-#  views.tcl   Abstract, parasitics and timing models of the block
+#  views.tcl   Hand-off views of the routed block
 # ------------------------------------------------------------------
 
 source [file dirname [info script]]/setup.tcl
@@ -10,10 +10,50 @@ set process   [string toupper $::env(VIEW_PROCESS)]
 file delete -force $view_file.tmp
 
 # One corner a session, macros typical, because with several corners
-# loaded the fast model can take the slow corner's clock-to-output
-set liberty_files [corner_libraries $process]
+# loaded the fast model can take the slow corner's clock-to-output.
+# The mode constraints are written from all three corners at once.
 set ::clock_tree_built 1
-load_stage txe_final
+if {$view eq "sdc"} {
+  load_stage txe_final {slow typical fast}
+} else {
+  set liberty_files [corner_libraries $process]
+  load_stage txe_final
+}
+set block [ord::get_db_block]
+
+# Worst slack of one corner
+proc worst_slack {corner delay} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -sort_by_slack] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# Worst slack of each port group
+proc port_figures {figures label} {
+  foreach {name patterns direction} {
+    streams_in   {pay_* seg_*}          input
+    streams_out  {pay_* seg_*}          output
+    requests_in  {desc_* rtx_* dma_*}   input
+    requests_out {desc_* rtx_* dma_*}   output
+    bus_in       {ahb_*}                input
+    bus_out      {ahb_*}                output
+  } {
+    set ports [get_ports $patterns -filter "direction == $direction"]
+    set side  [expr {$direction eq "input" ? "-from" : "-to"}]
+    foreach delay {max min} check {setup hold} {
+      set paths [find_timing_paths $side $ports -path_delay $delay -group_path_count 1 -sort_by_slack]
+      if {[llength $paths] == 0} {
+        error "no $check path at the $name ports"
+      }
+      puts $figures "$label $check $name [get_property [lindex $paths 0] slack]"
+    }
+  }
+}
 
 # ------------------------------------------------------------------
 #  LEF abstract
@@ -23,6 +63,61 @@ load_stage txe_final
 # and the supply straps M8 and M9 everywhere, so the shapes would leave
 # no usable track, and the parent routes nothing over the block.
 if {$view eq "lef"} {
+  set tech       [ord::get_db_tech]
+  set bump_layer [$tech findLayer [lindex $supply_layers end]]
+  set die        [$block getDieArea]
+  set centre_x   [expr {([$die xMin] + [$die xMax]) / 2}]
+  set centre_y   [expr {([$die yMin] + [$die yMax]) / 2}]
+  set pitch      [ord::microns_to_dbu $bump_pitch]
+  set half_pad   [ord::microns_to_dbu [expr {$bump_pad / 2.0}]]
+  set columns    [expr {int(($die_width / 2.0 - $bump_pad / 2.0) / $bump_pitch)}]
+  set rows       [expr {int(($die_height / 2.0 - $bump_pad / 2.0) / $bump_pitch)}]
+
+  # The supply pins are the pieces of the net's M9 straps under each of
+  # its bump pads, one port a bump, where the grid stage put the feed
+  # points. The whole straps would let the parent connect anywhere.
+  foreach net_name {VDD VSS} {
+    set straps {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $bump_layer} {
+          lappend straps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    set bterm [$block findBTerm $net_name]
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+
+    for {set i -$columns} {$i <= $columns} {incr i} {
+      for {set j -$rows} {$j <= $rows} {incr j} {
+        if {(($i + $j) % 2 == 0) != ($net_name eq "VDD")} {
+          continue
+        }
+        set bump_x [expr {$centre_x + $i * $pitch}]
+        set bump_y [expr {$centre_y + $j * $pitch}]
+        set bpin   [odb::dbBPin_create $bterm]
+        set pieces 0
+        foreach strap $straps {
+          lassign $strap x_min y_min x_max y_max
+          set bottom [expr {max($y_min, $bump_y - $half_pad)}]
+          set top    [expr {min($y_max, $bump_y + $half_pad)}]
+          if {abs(($x_min + $x_max) / 2 - $bump_x) > $half_pad || $top <= $bottom} {
+            continue
+          }
+          odb::dbBox_create $bpin $bump_layer $x_min $bottom $x_max $top
+          incr pieces
+        }
+        if {$pieces == 0} {
+          error "no $net_name strap under the bump at [ord::dbu_to_microns $bump_x] [ord::dbu_to_microns $bump_y]"
+        }
+        $bpin setPlacementStatus FIRM
+      }
+    }
+    puts "LEF $net_name: [llength [$bterm getBPins]] bump ports"
+  }
+
   write_abstract_lef -bloat_occupied_layers $view_file.tmp
 }
 
@@ -59,7 +154,174 @@ if {$view eq "liberty"} {
   report_worst_slack -max
   report_worst_slack -min
   write_timing_model -library_name txe_[string tolower $process] -cell_name $design \
-    $view_file.tmp
+    $view_file.raw
+
+  # Estimate note under the first line
+  set raw    [open $view_file.raw]
+  set output [open $view_file.tmp w]
+  puts $output [gets $raw]
+  puts $output "/* Estimate: the 24 SRAM macros have a typical-only view, which serves corner $process"
+  puts $output "   (derated by 10% at SS and FF). Every path through a macro, and so the"
+  puts $output "   minimum period, is an estimate. Written from the func constraints without"
+  puts $output "   set_driving_cell, on the extracted layout. */"
+  fcopy $raw $output
+  close $raw
+  close $output
+  file delete $view_file.raw
+
+  # Block figures for the readback
+  set figures [open $::env(VIEW_FIGURES).tmp w]
+  foreach clock {core_clk fabric_clk} {
+    with_output_to_variable text {report_clock_min_period -clocks $clock}
+    if {![regexp {period_min = ([-0-9.]+)} $text -> period]} {
+      error "no minimum period of $clock: $text"
+    }
+    puts $figures "min_period $clock $period"
+    puts $figures "mean_arrival $clock [mean_clock_arrival $clock]"
+  }
+
+  # Ports with the constraints' derates, then without any
+  port_figures $figures derated
+  unset_timing_derate
+  port_figures $figures nominal
+  close $figures
+  file rename -force $::env(VIEW_FIGURES).tmp $::env(VIEW_FIGURES)
+}
+
+# ------------------------------------------------------------------
+#  Netlist with supplies
+# ------------------------------------------------------------------
+
+# Every instance stays, taps, fill and decap included, because LVS
+# compares them with the layout
+if {$view eq "netlist"} {
+  write_verilog -include_pwr_gnd $view_file.tmp
+}
+
+# ------------------------------------------------------------------
+#  Mode constraints
+# ------------------------------------------------------------------
+
+# The mode's file is read after the tree with the extracted parasitics,
+# so every port delay takes its reference register, one for all three
+# corners, and the loops of the shift file are unrolled. The worst
+# slacks go beside it for the readback.
+if {$view eq "sdc"} {
+  set mode $::env(VIEW_MODE)
+  read_spef $::env(VIEW_SPEF)
+  read_sdc $sdc_file
+  write_sdc -no_timestamp $view_file.raw
+
+  # Own banner and units in place of the writer's stamp
+  set raw    [open $view_file.raw]
+  set output [open $view_file.tmp w]
+  puts $output "# [string repeat - 66]"
+  puts $output "#  txe_$mode.sdc   Constraints of the routed block, mode $mode"
+  puts $output "# [string repeat - 66]"
+  puts $output ""
+  puts $output "# Written from [file tail $sdc_file] on the routed layout after the"
+  puts $output "# clock tree. Each port delay counts from the register clock pin"
+  puts $output "# nearest the mean clock arrival at SS, TT and FF. The reasons for"
+  puts $output "# the exceptions and case analysis stand in the source file."
+  puts $output "set_units -time ps -capacitance fF"
+  while {[gets $raw line] >= 0} {
+    if {![regexp {^# (generated-by|libraries):} $line]} {
+      puts $output $line
+    }
+  }
+  close $raw
+  close $output
+  file delete $view_file.raw
+
+  # Worst slacks and mean clock arrivals
+  set figures [open $::env(VIEW_FIGURES).tmp w]
+  set clocks  [dict get {func {core_clk fabric_clk} shift {shift_clk0 shift_clk1 shift_clk2 shift_clk3}
+                         capture {scan_clk}} $mode]
+  foreach corner {slow typical fast} {
+    puts $figures "setup $corner [worst_slack $corner max]"
+    puts $figures "hold $corner [worst_slack $corner min]"
+    foreach clock $clocks {
+      puts $figures "arrival $clock $corner [mean_clock_arrival $clock $corner]"
+    }
+  }
+  close $figures
+  file rename -force $::env(VIEW_FIGURES).tmp $::env(VIEW_FIGURES)
+}
+
+# ------------------------------------------------------------------
+#  Scan links
+# ------------------------------------------------------------------
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Back from a net through buffers, hold cells and inverters to the
+# port or cell output that feeds it
+proc trace_back {net} {
+  set inverters 0
+  set cells     0
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      set bterms [$net getBTerms]
+      if {[llength $bterms] > 0} {
+        return [list port [[lindex $bterms 0] getName] - $inverters $cells]
+      }
+      break
+    }
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|HB|INV|CKINV)} $master -> kind]} {
+      return [list cell [$inst getName] [[$driver getMTerm] getName] $inverters $cells]
+    }
+    if {[string match *INV $kind]} {
+      incr inverters
+    }
+    incr cells
+    set net NULL
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal]} {
+        set net [$input getNet]
+      }
+    }
+  }
+  return [list open - - $inverters $cells]
+}
+
+# Each chain pin of the scan cells, lockup latches and output gates,
+# traced back, and each scan_out port's driver. scan_def.py builds
+# the chains from these links.
+if {$view eq "scan"} {
+  set output [open $view_file.tmp w]
+  puts $output "# instance master pin kind source source_pin inverters cells"
+  foreach inst [$block getInsts] {
+    set name   [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master]} {
+      set pins {SI SE CLK}
+    } elseif {[string match scan_lockup_* $name]} {
+      set pins {D CLK}
+    } elseif {[string match scan_out_gate_* $name]} {
+      set pins {A B}
+    } else {
+      continue
+    }
+    foreach pin $pins {
+      puts $output [join [list $name $master $pin {*}[trace_back [[$inst findITerm $pin] getNet]]]]
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      puts $output [join [list [$bterm getName] port - {*}[trace_back [$bterm getNet]]]]
+    }
+  }
+  close $output
 }
 
 if {![file exists $view_file.tmp]} {
