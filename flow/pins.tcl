@@ -69,10 +69,9 @@ proc place_row {names layer edge start step} {
 #  North: descriptors, payload in, segments out; core_clk at centre
 # ------------------------------------------------------------------
 
-set north_west  [ports_in_order {desc_*}]
-set north_mid   [ports_in_order {pay_*}]
-set north_east  [ports_in_order {seg_*}]
-set north       [concat $north_west $north_mid $north_east]
+# The transport engine's frozen order, bus by bus from west to east
+set north [ports_in_order {desc_valid desc_ready desc_data pay_tvalid pay_tready pay_tdata pay_tkeep
+                           pay_tlast seg_tvalid seg_tready seg_tdata seg_tkeep seg_tlast seg_tid seg_tuser}]
 set centre_x    [expr {$die_width / 2.0}]
 set north_span  [expr {$die_width - 2 * $pin_edge_margin - 2 * $clock_pin_gap}]
 set north_step  [expr {$north_span / ([llength $north] - 1)}]
