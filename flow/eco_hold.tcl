@@ -39,6 +39,27 @@ file rename -force $build_dir/eco_hold_${mode}_$corner.txt.tmp $build_dir/eco_ho
 puts "ECO hold: [llength $paths] endpoints under $eco_hold_margin ps in $mode at the $corner corner"
 
 # ------------------------------------------------------------------
+#  Setup room
+# ------------------------------------------------------------------
+
+# Every endpoint with less setup slack than a delay cell could ever take,
+# since an endpoint may need hold in one mode and lack setup in another
+set paths [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+  -slack_max $eco_setup_listed]
+set output [open $build_dir/eco_setup_${mode}_$corner.txt.tmp w]
+puts $output "# endpoint setup_slack_ps, $mode at the $corner corner, under $eco_setup_listed ps"
+foreach path $paths {
+  set pin [get_property $path endpoint]
+  if {[get_property $pin is_port]} {
+    continue
+  }
+  puts $output [format "%s %.2f" [get_full_name $pin] [get_property $path slack]]
+}
+close $output
+file rename -force $build_dir/eco_setup_${mode}_$corner.txt.tmp $build_dir/eco_setup_${mode}_$corner.txt
+puts "ECO setup: [llength $paths] endpoints under $eco_setup_listed ps in $mode at the $corner corner"
+
+# ------------------------------------------------------------------
 #  Pins over a tightened slew limit
 # ------------------------------------------------------------------
 

@@ -117,16 +117,17 @@ ECO_MODES   := func capture shift
 ECO_CORNERS := slow typical fast
 ECO_HOLD     = $(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS),$(PNR_DIR)/eco_hold_$(mode)_$(corner).txt))
 ECO_SLEW     = $(subst eco_hold_,eco_slew_,$(ECO_HOLD))
+ECO_SETUP    = $(subst eco_hold_,eco_setup_,$(ECO_HOLD))
 
 $(PNR_DIR)/eco_hold.sha1: $(PNR_DIR)/10_route.odb FORCE
 	$(call stamp,$(call hash,$< $(PNR_SETUP) flow/eco_hold.tcl constraints/txe_func.sdc constraints/txe_capture.sdc constraints/txe_shift.sdc))
-$(ECO_HOLD) $(ECO_SLEW) &: $(PNR_DIR)/eco_hold.sha1
-	@rm -f $(ECO_HOLD) $(ECO_SLEW)
-	$(call mode_corner_sessions,eco_hold,eco_hold.tcl,$(ECO_HOLD) $(ECO_SLEW))
-	@grep -h '^ECO hold\|^ECO slew' $(PNR_DIR)/eco_hold_*.log
+$(ECO_HOLD) $(ECO_SLEW) $(ECO_SETUP) &: $(PNR_DIR)/eco_hold.sha1
+	@rm -f $(ECO_HOLD) $(ECO_SLEW) $(ECO_SETUP)
+	$(call mode_corner_sessions,eco_hold,eco_hold.tcl,$(ECO_HOLD) $(ECO_SLEW) $(ECO_SETUP))
+	@grep -h '^ECO hold\|^ECO slew\|^ECO setup' $(PNR_DIR)/eco_hold_*.log
 
-$(PNR_DIR)/11_eco.sha1: $(PNR_DIR)/10_route.odb $(ECO_HOLD) $(ECO_SLEW) FORCE
-	$(call stamp,$(call hash,$< $(ECO_HOLD) $(ECO_SLEW) $(PNR_SDC) $(PNR_SETUP) flow/clocks.tcl flow/eco.tcl))
+$(PNR_DIR)/11_eco.sha1: $(PNR_DIR)/10_route.odb $(ECO_HOLD) $(ECO_SLEW) $(ECO_SETUP) FORCE
+	$(call stamp,$(call hash,$< $(ECO_HOLD) $(ECO_SLEW) $(ECO_SETUP) $(PNR_SDC) $(PNR_SETUP) flow/clocks.tcl flow/eco.tcl))
 $(PNR_DIR)/11_eco.odb $(PNR_DIR)/11_eco.def &: $(PNR_DIR)/11_eco.sha1
 	$(call pnr_stage,11_eco,eco.tcl)
 

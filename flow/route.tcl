@@ -48,9 +48,11 @@ report_checks -path_delay max -group_path_count 20 -sort_by_slack \
 #  Detailed route
 # ------------------------------------------------------------------
 
+# The router stays off M1 and reaches the pins by VIA12 from M2: its M1
+# jogs over a pin's own V0 broke V0.M1.AUX.3 in layout runs 16 and 19
 detailed_route \
   -output_drc           $build_dir/10_route_drc.rpt \
-  -bottom_routing_layer M1 \
+  -bottom_routing_layer M2 \
   -top_routing_layer    M7 \
   -droute_end_iter      64
 
@@ -67,4 +69,5 @@ connect_supplies
 check_placement
 
 detailed_route -check_only -output_drc $build_dir/10_route_drc.rpt
+check_m1_wires
 save_stage 10_route

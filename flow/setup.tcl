@@ -83,6 +83,30 @@ proc save_stage {name} {
   file rename -force $::build_dir/$name.odb.tmp $::build_dir/$name.odb
 }
 
+# Signal wire on M1 can widen the M1 over a cell's own V0, which the
+# router does not see (V0.M1.AUX.3 in layout runs 16 and 19)
+proc check_m1_wires {} {
+  set shape [odb::dbShape]
+  set iterator [odb::dbWireShapeItr]
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M1"} {
+        incr count
+      }
+    }
+  }
+  if {$count > 0} {
+    error "check_m1_wires: $count wire shapes of signal nets on M1"
+  }
+  puts "M1 wires: none on signal nets"
+}
+
 proc connect_supplies {} {
   add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
   add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
@@ -311,6 +335,11 @@ set eco_hold_cell       HB1xp67_ASAP7_75t_R
 set eco_cell_fast       12.0
 set eco_cell_slow       25.0
 set eco_setup_keep      10.0
+
+# Setup slack of every endpoint under this is listed for the cells' room
+# in every mode: layout run 21 took an endpoint's room from the capture
+# mode alone, where it needed hold, and missed func setup by 73 ps there
+set eco_setup_listed    300.0
 
 # Pins over this slew, 10 ps inside the constraints' 150 ps, are listed
 set eco_slew_limit      140
