@@ -126,5 +126,5 @@ proc test_net_repair {estimate} {
   estimate_parasitics $estimate
   repair_design -slew_margin $::test_net_margin -cap_margin $::test_net_margin
   estimate_parasitics $estimate
-  read_sdc $::timing_sdc
+  read_mode_sdc
 }

@@ -10,6 +10,7 @@ set corner $::env(PNR_CORNER)
 # One corner a session, as sign-off times them: with two loaded, the
 # generated shift clocks take latency from both
 set ::clock_tree_built 1
+set repair_output_load 0
 load_stage 10_route [list $corner]
 extract_timing
 read_timing [dict get $mode_sdcs $mode]

@@ -13,6 +13,7 @@ set name   txe_final_${mode}_$corner
 # the mean clock arrival as their reference: read before it, they took
 # a register 6 ps later in layout run 16.
 set ::clock_tree_built 1
+set repair_output_load 0
 load_stage txe_final [list $corner]
 extract_timing
 read_timing [dict get $mode_sdcs $mode]

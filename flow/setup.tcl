@@ -127,9 +127,23 @@ proc extract_timing {} {
   extract_parasitics -for_timing -ext_model_file $::platform_dir/rcx_patterns.rules
 }
 
+# Repair runs in func mode, whose stream outputs carry 4 fF, while the
+# test modes put 10 fF on every output. Hold cells that repair had put
+# before output ports drove 10 fF at up to 239 ps of slew in the test
+# modes, so the repairing stages take 10 fF; the timing sessions that
+# stand for sign-off set this to 0 and keep each mode's own loads.
+set repair_output_load 10
+
+proc read_mode_sdc {} {
+  read_sdc $::timing_sdc
+  if {$::repair_output_load > 0} {
+    set_load $::repair_output_load [all_outputs]
+  }
+}
+
 proc read_timing {{sdc ""}} {
   set ::timing_sdc [expr {$sdc eq "" ? $::sdc_file : $sdc}]
-  read_sdc $::timing_sdc
+  read_mode_sdc
   source $::platform_dir/setRC.tcl
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
@@ -143,7 +157,7 @@ proc read_timing {{sdc ""}} {
 proc estimate_timing {kind} {
   estimate_parasitics $kind
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    read_sdc $::timing_sdc
+    read_mode_sdc
   }
 }
 
