@@ -381,6 +381,11 @@ DMA read requests as in section 4. The regenerated range is one job, which
 the scheduler takes after the job it is cutting, so it is cut, fetched and
 sent behind every segment already cut.
 
+The job is ready for the scheduler at most 40 cycles after the request's
+transfer, and the scheduler takes it at its first job boundary after that.
+A request that comes less than 40 cycles before the scheduler takes its next
+job can therefore wait for one further job.
+
 7 Registers
 ===========
 
@@ -463,7 +468,9 @@ slots of the connection with seq.
 The payload P is placed in the chunk segments in order. Segment i takes the
 payload bytes that follow those of segments 0 to i-1, at most its length.
 The bytes of each chunk segment are sent as RDMA Write segments of at most
-``mss`` bytes, each with the remote address of its first byte. After the
+``mss`` bytes, each with the remote address of its first byte. A chunk
+segment that takes no bytes, because its length is 0 or the data ends
+before it, sends no RDMA Write. After the
 Writes comes one RDMA Send of 60 bytes: the 28-byte RPC-RDMA header followed
 by H.
 

@@ -9,6 +9,9 @@ it once with its default parameters, and takes no field position from the
 RTL package, so a field placed wrongly in the RTL shows as a mismatch. It
 runs in Verilator, which sign-off uses, and in the project's four-state
 simulator. Section numbers below refer to the Interface Specification.
+Where the bench depends on a cycle that no port shows, the cycle was read
+off the RTL once with a probe outside the bench, and the run checks the port
+events that follow from it (see 1.4 below).
 
 1 Testbench
 ===========
@@ -20,13 +23,569 @@ The bench is built from the parts in the following table. Sources drive on
 the falling clock edge and monitors sample on the rising edge, so no drive
 races a sample in either simulator.
 
-======================== ============================================================ ==============================================================
+======================= ======================================================
+Part                    Role
+======================= ======================================================
+clocks and resets       core_clk from ``+period_ns`` (0.6779 ns by default)
+                        and fabric_clk at 2.0 ns, with scan_clk held low and
+                        both resets held for 30 ns at the start; in the
+                        capture-mode phase core_clk and fabric_clk are held
+                        low and scan_clk runs at 2.5 ns
+descriptor source       presents descriptor trains, with random gaps where a
+                        run asks for them
+retransmit requester    presents requests, never more than two unfinished
+DMA responder           answers each request in order after a set latency,
+                        with optional gaps, and sends stray beats on demand;
+                        in the workload it fails the run when a response
+                        starts more than 48 cycles after its request
+segment sink            takes segment beats with seg_tready held high or
+                        random
+AHB-Lite master         single and pipelined transfers, with the slave's own
+                        ready as the bus ready
+host traffic source     allocates tags, keeps TCP connections within eight
+                        unacknowledged fragments, picks retransmit ranges
+reference model         holds context words, FRAG rows and reply records, and
+                        predicts every segment, DMA request and header beat
+scoreboard              matches egress, DMA requests and header beats against
+                        the model, and counts what the status registers count
+======================= ======================================================
+
+1.2 Reference model
+-------------------
+
+The model takes a descriptor train when its last word is transferred. A
+set-up writes the context word and fills the connection's FRAG row. A TCP
+reply takes the next sequence number and FRAG slot from the context, writes
+the start of each fragment to its slot and advances both, and is cut into
+segments of ``mss`` bytes whose bytes, ``seg_tkeep``, ``seg_tlast`` and
+``seg_tuser`` fields are predicted exactly. An RDMA reply is placed in its
+chunk segments as RDMA Writes, followed by the Send. Each segment carries the
+DMA requests that fetch its payload bytes. A retransmit request is looked up
+in the model's FRAG row by modular distance, which gives the header beat and,
+unless it is an error, the regenerated range.
+
+The engine may write a fragment's start into FRAG at any time up to the
+egress of its marker (section 3.2), and the model writes it when the reply
+is taken. The host traffic source keeps every retransmitted fragment within
+the connection's last eight, so both orders give the same lookup. Requests
+that are meant to miss every slot are made only on a connection with nothing
+in flight.
+
+Host memory holds a hash of each byte address, so the responder needs no
+storage. Bytes past the end of a response in its last beat are filled with a
+different value, so a lane that uses them shows a data mismatch.
+
+1.3 Checks
+----------
+
+The bench checks the rules in the following table on every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 78 22
+
+   * - Check
+     - Section
+   * - every beat on ID 0: all data bytes (zero outside ``seg_tkeep``),
+       ``seg_tkeep``, ``seg_tlast`` and every ``seg_tuser`` field
+     - 3, 5.1, 5.2, 9
+   * - segments of a job contiguous and in stream order, replies of a
+       connection in descriptor order, Writes ahead of the Send, chunk
+       segments in order
+     - 5.3, 9.4
+   * - every DMA request exact, with spare bits zero, in the order in which
+       its segments leave, and never more than 64 beats outstanding
+     - 4.1, 4.2
+   * - header beats exact, in request order, each ahead of the first
+       regenerated segment of its request, and within 11 cycles of the
+       request while ``seg_tready`` stays high
+     - 6.2, 6.3, 6.4
+   * - no RDMA Write for a chunk segment that takes no bytes
+     - 9.1, 9.2
+   * - valid held and payload stable until ready on ``seg_*`` and ``dma_*``
+       (assertions), and ``seg_tvalid`` and ``dma_valid`` unchanged when
+       their ready changes between clock edges
+     - 1.2
+   * - ``pay_tready`` high outside core reset, and ``rtx_ready`` high
+       whenever at most one entry of the retransmit queue can be held
+     - 4.2, 6.1
+   * - ready outputs low, and ``seg_tvalid`` and ``dma_valid`` low, while
+       ``core_rst_n`` is held (from the fourth core_clk edge)
+     - 10.2
+   * - no descriptor started while CTRL.enable is 0 in the core, and the
+       Send's credit a value that CREDIT held while the reply was in flight
+     - 2.2, 7.2, 9.3
+   * - register map, reset values, read-only and unlisted addresses, ERROR
+       for other sizes and misaligned addresses, and the AHB-Lite two-cycle
+       ERROR response
+     - 7.1
+   * - status counters equal to the bench's own counts at the end of every
+       run
+     - 7.2
+   * - context words read through CTX_CMD, and the outcome of an indirect
+       access racing a reply
+     - 7.3, 8
+   * - ``ahb_hreadyout`` high and OKAY while ``fabric_rst_n`` is held (from
+       the third fabric_clk edge)
+     - 10.3
+   * - ``scan_out`` 0 in functional mode
+     - 11
+   * - in capture mode (``test_mode`` 1, ``scan_en`` 0, every domain on
+       scan_clk) the checks above, with the bench's monitors and sources on
+       scan_clk
+     - 11
+   * - after a scan load and both resets, a connection's context word,
+       FRAG row, payload descriptor and header image as before the load
+       (ahb and both_reset runs)
+     - 10.2, 11
+   * - no unknown valid, ready or response output after reset, and no unknown
+       bit in a transferred beat
+     - four-state only
+   * - watchdog: no progress for 6,000 cycles with work waiting, a descriptor
+       word waiting 40,000 cycles, or the run's cycle limit
+     - --
+
+The bench models the two-entry retransmit queue from the ports. Entries
+leave in request order. An error request's entry leaves once its header beat
+has left, and a valid request's entry once its first regenerated beat has
+left, since its job is taken before that. A high ``rtx_ready`` shows that
+every entry but the newest has left. The job take itself is not visible at
+the ports, so a valid entry released late by less than the segments already
+cut is not seen. The rtx_mixed run measures that margin.
+
+In the workload the DMA responder must start every response within the round
+trip of section 4.2, 48 cycles from its request's transfer, or the run fails.
+The engine issues up to 64 beats of requests in a burst, which the payload
+stream returns one beat a cycle, so the responder answers 14 cycles after each
+request and a burst's last response still starts within 48 cycles. With 15
+cycles (``+dma_latency=15``) one response starts after 49 cycles and the run
+fails. The other runs keep their own latencies (see 2 Runs).
+
+The specification bounds a configuration write at 40 core cycles but states
+no bound for the copy after a reset. The bench allows 80 core cycles after a
+reset ends for that copy, and checks ``rtx_ready`` only from 150 cycles after
+either reset. A descriptor started within those windows may see either the
+old or the new configuration. The enable is checked on the first word of a
+train only, since a train that has started must be taken whole.
+
+1.4 Retransmits at a job boundary
+---------------------------------
+
+A regeneration job waits for the scheduler's next job boundary (sections 5.3,
+6.1 and 6.4), and no port shows when that comes. The rtx run therefore ends
+with a sweep of trials that each run the same way from an idle engine. A
+trial sends a TCP reply of 8,156 bytes on connection 16 (mss 256), then job A,
+then TCP replies B (8,000 bytes) and C (988 bytes) on connection 18 (mss
+1,460). Job A is a TCP reply of 988 bytes on connection 16, or an RDMA_MSG
+reply with no data on connection 24, whose only job is its Send. A retransmit
+of 600 bytes of a reply on quiet connection 14 is transferred at a set cycle,
+counted from the transfer of the first reply's last descriptor word.
+
+The cycles of job A's end were read off the RTL with a probe of the
+scheduler. They are given in the following table, with the port events that
+the run checks in a trial without a request before each sweep. A trial whose
+port events differ fails the run, since the windows would then no longer lie
+around the boundary.
+
+============================================ ======= ======
+Event (cycles from the last descriptor word) TCP A   Send A
+============================================ ======= ======
+scheduler takes job A                        126     126
+scheduler cuts A's last segment              145     131
+scheduler takes job B                        146     132
+A's last segment is dispatched to a lane     223     209
+A's last DMA request transferred (port)      152     --
+first beat of A's last segment (port)        230     215
+first beat of B (port)                       236     220
+first beat of C (port)                       381     361
+============================================ ======= ======
+
+For each kind of job A, the request is transferred at every cycle from 4
+before to 4 after the cut of A's last segment and from 4 before to 4 after
+its dispatch, and once 40 cycles before B is taken. Each of these 19 trials
+runs with ``seg_tready`` high and again with ``seg_tready`` low in the first
+cycle that the header beat is offered, 76 trials in all. A trial checks that
+
+- the header beat leaves within 11 cycles of the request's transfer, or 12
+  with the low cycle, which holds the beat in the output register,
+- the regenerated range leaves after A's last segment where the request came
+  after A was taken,
+- it leaves ahead of job C, so no more than one job that the scheduler took
+  after the request goes first,
+- it leaves ahead of B where the request came 40 cycles before B was taken.
+
+The last two rules are the bench's own. The specification gives no time from
+a request to its regeneration job being ready (see 5 Open points).
+
+1.5 Bad cases
+-------------
+
+Each check added for the cases above was seen to fail once on a bad input,
+made in a copy of the RTL or of the bench outside the repository. The cases
+are listed in the following table.
+
+============================= ============================================= ===========
+Check                         Bad input                                     Run failed
+============================= ============================================= ===========
+no Write for a chunk segment  chunk placer sends a Write for every chunk    rdma
+that takes no bytes           segment, with or without bytes
+range ahead of job C          scheduler takes a regeneration job only when  rtx
+                              no other job waits
+range ahead of B, 40 cycles   bench's lead set to 30 cycles                 rtx
+header beat within 11 cycles, ``seg_tready`` held low four cycles under the rtx
+12 with the low cycle         header beat
+probed port events            bench's cycle for job C's first beat set to 0 rtx
+DMA round trip of 48 cycles   ``+dma_latency=15``                           workload
+macros kept through a scan    CTX wrapper writes in shift                   ahb,
+load                                                                        both_reset
+============================= ============================================= ===========
+
+2 Runs
+======
+
+The runs are listed in the following table. A run is selected by its
+plusargs, and sign-off adds ``+period_ns``. Review findings are those of the
+Rosefish-TXE Design Review. Every run also prints ``FIGURE cycles``.
+Sign-off takes at most twelve runs. Its list holds each run below with seed
+1, ``+test=stress +seed=2 +long_latency``, and ``+test=rtx_queue`` in place
+of rtx_errors and rtx_mixed. rtx_queue runs the two one after the other in
+one simulation and prints the figures of both. The other seeds in the table
+are run by hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 46 16 18
+
+   * - Plusargs
+     - Covers
+     - Answers
+     - Figures
+   * - ``+test=workload``
+     - Three phases with seg_tready high and DMA responses 14 cycles after
+       each request, none starting more than 48 cycles after it. 110 TCP
+       replies of four 256-byte segments (mss 256) on eight connections,
+       then 64 replies of eight 64-byte segments (mss 64), then 140 replies
+       of 256-byte segments with retransmits of up to 768 bytes
+       interleaved, two unfinished at most. Fails when a bound of section 12
+       is missed or a response starts late.
+     - DR-1, DR-2, DR-3, DR-4, DR-12
+     - ``egress_beats_per_kcycle``, ``lane_cycles_per_segment``,
+       ``retransmit_latency_cycles``, ``heavy_start_ns``,
+       ``heavy_end_ns``, ``dma_first_beat_worst_cycles``
+   * - ``+test=tcp +seed=1``
+     - About 130 TCP replies on eight connections with mss 64, 536, 1,460,
+       4,096, 9,000 and 16,383, fexp 8 to 18, payloads of 0 bytes to 60 KB,
+       one of 1,048,575 bytes, one connection starting just before the
+       sequence wrap, connection 511. Context words read at the end.
+     - DR-2 (segments above the FIFO credit)
+     - --
+   * - ``+test=rdma +seed=1``
+     - 160 replies: RDMA_MSG and RDMA_NOMSG on six RDMA connections (mss 64
+       to 9,000) beside two TCP connections. One to eight chunk segments of
+       lengths that are mostly not multiples of 64, with data beyond the
+       chunks, chunks beyond the data, and zero-length chunks. CREDIT
+       written in mid-traffic. Then five replies whose chunk segments take
+       no bytes: zero lengths first, between others and last, data that
+       ends at a chunk boundary, and a reply with no data. Exactly five
+       RDMA Writes must leave for them.
+     - --
+     - --
+   * - ``+test=rtx +seed=1``, ``+test=rtx +seed=2``
+     - Retransmits across fragments and markers and across the 2^32 wrap.
+       Requests in the cycle after a segment holding a new fragment's marker
+       leaves (mss 64). Requests older than the eight-fragment ring and
+       ahead of the first byte, which get error beats. A request with the
+       payload FIFO full and egress held. Six 32 KB retransmits, two
+       unfinished, beside 1,460-byte traffic. Four rounds with seg_tready
+       held low: a one-beat segment waits on egress, an error request and
+       then a valid request are taken, and seg_tready rises 300 cycles later,
+       so the valid request's header beat must still leave before its
+       segments. Six rounds of four replies on two connections of the upper
+       bank, with mss 1,460 and fexp 8 and with mss 4,096 and fexp 9, so
+       that several fragment starts are written back to back. Even rounds
+       add six set-ups of other connections and a request after each new
+       fragment's marker leaves. Odd rounds add error requests, one at a
+       time, on a quiet connection of the same bank. After each round one
+       request lands in each of the last eight fragments of both
+       connections that are not yet acknowledged. Ends with the
+       job-boundary sweep of 1.4.
+     - DR-2, DR-3, DR-6, R2-1, R2-4
+     - ``rtx_boundary_header_worst_cycles``,
+       ``rtx_boundary_regen_worst_cycles``,
+       ``rtx_boundary_behind_next_job``
+   * - ``+test=rtx_errors +seed=1`` to ``+seed=5``
+     - Error requests on quiet connection 312 of the upper bank, kept two
+       unfinished: a new one is queued whenever fewer than two are open.
+       Starts are 1 to 1,000,000 bytes ahead of the connection's first
+       byte, one byte ahead, or 2^31 past it, and counts are 1 to 1,000 or
+       65,535. First 360 requests run with nothing else, in three groups
+       of 120 in which each request is held back by nothing, by up to 3
+       and by up to 14 cycles. Then eight rounds of four replies on
+       connections 300 and 302 (mss 1,460 and fexp 8, mss 4,096 and fexp
+       9) with six set-ups of other upper-bank connections, during which
+       the requests go on. After each round one request lands in each of
+       the last eight fragments of both connections. The first request
+       waits until the context of 312 reads back over AHB, which is later
+       than the five cycles after a set-up that section 6.1 gives.
+       rtx_ready rises in the cycle after a header beat leaves, so the
+       ready check counts a retransmit as unfinished through the cycle in
+       which its header beat leaves. Fails when no request is taken beside
+       another unfinished one.
+     - --
+     - ``rtx_error_pairs_alone``, ``rtx_error_pairs_contended``,
+       ``rtx_two_unfinished_cycles``
+   * - ``+test=rtx_mixed +seed=1`` to ``+seed=3``
+     - Replies of 40 to 64 KB on connection 20 (mss 1,460, fexp 15) are
+       kept queued, so the scheduler is nearly always cutting one. In 42
+       rounds a valid request on connection 257 and an error request on
+       quiet connection 312 follow each other, valid first in even rounds
+       and error first in odd ones, with every gap from 0 to 20 cycles in
+       both orders and a random wait of up to 300 cycles ahead of each
+       round. A valid request taken first keeps the queue full after the
+       error's header beat has left, until its job is taken. The held
+       cycles are counted, and each rise of ``rtx_ready`` is compared with
+       the first regenerated beat of the holding request. Fails when no
+       round in the valid-first order holds the queue.
+     - --
+     - ``rtx_mixed_queue_held_cycles``, ``rtx_mixed_held_rounds``,
+       ``rtx_mixed_longest_hold_cycles``, ``rtx_mixed_bound_slack_min``,
+       ``rtx_mixed_bound_slack_max``
+   * - ``+test=stress +seed=1``
+     - 110 TCP (mss 64 to 9,000) and RDMA replies with retransmits, one
+       connection starting near the sequence wrap. seg_tready is 60% high,
+       dma_ready 70% high, the payload stream and the descriptor words have
+       20% gaps, and DMA latency is 30 to 120 cycles.
+     - DR-2, R2-1
+     - --
+   * - ``+test=stress +seed=2 +long_latency``
+     - As above with 60 replies and DMA latency 150 to 400 cycles, well
+       outside the round trip of section 4.2.
+     - DR-4
+     - --
+   * - ``+test=ahb``
+     - Reset values of every register, all unlisted addresses, writes to
+       read-only and unlisted addresses, ERROR for each other size and each
+       misaligned offset, transfers to another slave, pipelined read-back,
+       CTRL.enable gating and its 40-cycle latency, CREDIT in Sends, indirect
+       context writes and reads, an indirect write racing a reply on the same
+       connection at 20 offsets (both orders must occur), indirect reads
+       racing a reply, stray payload beats and STAT_DROP, an error header and
+       STAT_ERR, CTX_CMD during a core reset. Ends with the capture-mode
+       phase and its scan load.
+     - DR-7
+     - --
+   * - ``+test=core_reset +seed=1``
+     - Three core resets of 20 ns in mid-traffic with DMA reads outstanding,
+       after two, three and four configuration writes. While each is held, a
+       set-up, a retransmit and stray beats are presented and must not be
+       taken. They are taken in the first cycle the engine allows after it,
+       and the stray beats are dropped and counted. A CTX_CMD read is cut by
+       one reset, a CTX_CMD write inside another gets ERROR, and a context
+       read starts in the first fabric cycle after each.
+     - DR-5, DR-8, R2-2, R2-6
+     - --
+   * - ``+test=fabric_reset +seed=1``
+     - Two fabric resets of 20 ns in mid-traffic, while the core keeps
+       sending. An AHB write and reads start in the first fabric cycle after
+       each, and CTRL and CREDIT read their reset values. No descriptor is
+       started once those values reach the core, and later Sends carry
+       CREDIT 0x20 where it was not written again.
+     - DR-8, R2-2
+     - --
+   * - ``+test=both_reset +seed=1``
+     - Both resets of 20 ns together, and with the fabric one 0.9 ns and
+       7.3 ns later, in mid-traffic, with the same presented transfers as the
+       core reset run and a CTRL write in the first fabric cycle after. Ends
+       with the capture-mode phase and its scan load.
+     - DR-5, DR-8, R2-2
+     - --
+   * - ``+test=reset_sweep +seed=1``
+     - 144 resets of 20 ns, core alone, fabric alone and both, with the edge
+       swept over every core cycle from 0 to 47 after a CTRL or CREDIT
+       write. Afterwards an RDMA Send must carry the written CREDIT after a
+       core reset alone, and the reset values after the others.
+     - DR-8, R2-2, R2-6
+     - --
+
+The capture-mode phase runs at the end of the ahb and both_reset runs. The
+engine is drained, core_clk and fabric_clk stop low, and ``test_mode`` rises
+with ``scan_en`` left at 0. Every domain then runs on scan_clk at 2.5 ns, and
+the bench's monitors and sources follow scan_clk. Both resets are held for
+30 ns. CTRL is enabled and CREDIT written, and a TCP and an RDMA connection
+are set up. Three TCP and three RDMA replies follow, then two retransmits,
+a context read and the status counters.
+
+A scan load follows. Both resets are taken, ``scan_en`` is held high for 163
+scan_clk edges and then low, and the resets are released after 12 more edges.
+The ports carry chain data while ``scan_en`` is high in the netlist, so the
+port checks and the bench's readies are off from the start of the load until
+the resets have acted. CTRL is enabled again, the TCP connection's context
+word must read back unchanged, and a retransmit of its newest reply from the
+first byte must find its fragment and send the same bytes again. This shows
+that the macros (CTX, FRAG, CHUNK and HDR) kept their contents through the
+shift. The run stays in capture mode to its end.
+
+The workload figures are measured as shown in the following table. Beats on
+both IDs count towards the first figure.
+
+============================== ======== ======================================
+Figure                         Bound    Measurement
+============================== ======== ======================================
+egress_beats_per_kcycle        >= 1000  beats in the 1,000 cycles starting at
+                                        the first beat of the first phase;
+                                        the bound is 250 a lane below four
+                                        lanes (Interface Specification,
+                                        section 12)
+lane_cycles_per_segment        <= 16    LANES, read over AHB, times the mean
+                                        cycles between segment starts in the
+                                        second phase
+retransmit_latency_cycles      <= 11    worst cycles from a request's transfer
+                                        to its header beat's, third phase
+heavy_start_ns, heavy_end_ns   --       first and last beat of the third
+                                        phase, the window for power
+dma_first_beat_worst_cycles    <= 48    worst cycles from a DMA request to its
+                                        first payload beat, a condition on the
+                                        bench's responder (section 4.2)
+============================== ======== ======================================
+
+The rtx run prints the figures of its job-boundary sweep, as shown in the
+following table.
+
+================================= ==================================================
+Figure                            Measurement
+================================= ==================================================
+rtx_boundary_header_worst_cycles  worst cycles from a request to its header beat,
+                                  trials with ``seg_tready`` held high
+rtx_boundary_regen_worst_cycles   worst cycles from a request to its first
+                                  regenerated beat
+rtx_boundary_behind_next_job      trials with the request transferred at or before
+                                  the cut of A's last segment whose range left
+                                  behind job B
+================================= ==================================================
+
+The runs with this bench give the results in the following table, each from
+the run named in its first column.
+
+================================= ======================================= ========
+Run                               Figure                                  Value
+================================= ======================================= ========
+``+test=workload``                ``egress_beats_per_kcycle``             800
+``+test=workload``                ``lane_cycles_per_segment``             6.99
+``+test=workload``                ``retransmit_latency_cycles``           9
+``+test=workload``                ``dma_first_beat_worst_cycles``         48
+``+test=rtx``                     ``rtx_boundary_header_worst_cycles``    9
+``+test=rtx``                     ``rtx_boundary_regen_worst_cycles``     242
+``+test=rtx``                     ``rtx_boundary_behind_next_job``        20
+================================= ======================================= ========
+
+The previous bench, whose responder answered after 32 cycles, gave the same
+three bounded figures in its workload run, and started one response 56 cycles
+after its request.
+
+3 Surviving mutants
+===================
+
+With this bench, sign-off's mutant check catches 26 of the 30 mutants drawn
+over all modules and 18 of the 20 drawn in control logic, the same as before.
+The six survivors are listed in the following table.
+
+======= ============================================================ ==================================================
 Draw    Mutant                                                       Why no run sees it
-======= ============================================================ ==============================================================
-all 1   a clock gate's test enable stuck at 1 (intake CTX flag gate) the gated registers reload their own values
-all 9   an SRAM wrapper's chip enable stuck at 1                     an extra read leaves the macro and its users unchanged
-all 12  the shift-phase counter's clear condition stuck at 1         scan_en is 0 in every run; the scan shift simulation covers it
-all 21  a FRAG macro's drain enable stuck at 1                       extra reads, as for mutant 9
-ctl 90  a group's phase bit inverted in a test enable                scan_en is 0 in every run
-ctl 108 the shift term of a functional enable stuck at 1             scan_en is 0 in every run
-======= ============================================================ ==============================================================
+======= ============================================================ ==================================================
+all 1   test enable of the intake's CTX read-flag gate stuck at 1    the flag is clocked on every cycle, but reloads its
+                                                                     own value (0) wherever the gate would be off
+all 9   chip enable of an HDR wrapper stuck at 1                     the macro reads on every idle cycle, but the lanes
+                                                                     take HDR data only in the cycle of their own
+                                                                     response, which the extra reads do not change
+all 21  drain term of FRAG macro 3's chip enable stuck at 1          extra reads, as for mutant 9; lookups and the write
+                                                                     pipeline use the data on fixed cycles
+all 12  clear condition of the shift-phase counter stuck at 1        changes only the gates that pulse while scan_en is 1
+ctl 90  one gate's phase bit inverted in its test enable             as mutant 12
+ctl 108 shift term of the fset flag gate's functional enable stuck   as mutant 12
+        at 1
+======= ============================================================ ==================================================
+
+Mutants 1, 9 and 21 change clock and macro activity, which no port shows. A
+check of the gate enables and chip enables by their names is not open to the
+bench, because sign-off does not let a bench reach inside the design, and it
+runs the mutants on a flattened netlist in which the RTL's instance names are
+gone.
+
+Mutants 12, 90 and 108 change only which scan groups are clocked while
+``scan_en`` is 1. The RTL has no chains, since they are stitched in the
+layout, so a shift edge there makes a group's registers take their functional
+next state, which the specification does not define at the ports. In the
+netlist the ports carry chain data instead. The scan load of the capture-mode
+phase therefore checks only what holds in both, that the macros keep their
+contents and that the engine works after the resets, and those resets clear
+what the three mutants change. The counter and the group phases are covered on
+the layout netlist by the scan shift simulation, which loads and unloads every
+chain and whose bad case is a counter fault. That simulation has not been run
+on these mutants.
+
+4 Not covered
+=============
+
+The following are not checked by the bench.
+
+- The scheduler's choice between jobs of different connections. Taking TCP
+  and RDMA jobs in turn is not checked (section 5.3), and taking a waiting
+  regenerated range first is checked only in the job-boundary sweep. Only
+  the watchdog would see a class of jobs left waiting elsewhere.
+- Status counters wrapping at 2^32.
+- Scan shift beyond the one scan load of the capture-mode phase, the
+  shift-phase counter and the group phases (section 11), and a return from
+  capture mode to functional mode. The bench cannot see the chains, so these
+  belong to the scan shift simulation of the layout netlist.
+- Whether an access that gets ERROR for its size or alignment leaves the
+  register unchanged, reads of CTX_CMD, CTRL bits 31:1 and CREDIT bits 31:16,
+  since the specification does not say what they hold.
+- AHB-Lite bursts (SEQ and BUSY transfers) and other slaves driving the bus
+  ready low.
+- Dependence of seg_tvalid or dma_valid on inputs other than their own
+  ready.
+- Retransmits on a connection whose replies were lost in a core reset before
+  it is set up again. The bench sets every such connection up again.
+- The figures of section 12 at a longer round trip than the workload's 14
+  cycles. A longer latency would start a burst's last responses later than 48
+  cycles after their requests. The other runs keep latencies beyond the round
+  trip on purpose (32 cycles, stress 30 to 120, long_latency 150 to 400) and
+  print no figure of section 12.
+- Random start states of the design's registers and memories. Sign-off
+  runs the bench on netlists from random and all-ones starts.
+- A valid retransmit entry freed up to about 90 cycles late, since the
+  bench frees it at its first regenerated beat (the margin that rtx_mixed
+  prints).
+- A request that comes within four cycles of its connection's set-up, which
+  reads the previous context (section 6.1). The rtx_errors run waits for the
+  context to read back first.
+- Sign-off's netlist runs with this bench. By hand, the ahb and both_reset
+  runs (with the scan load, where the ports carry chain data) and the rtx,
+  rdma and workload runs passed on the flattened netlist of layout run 16,
+  from random starts and, for ahb and both_reset, from all ones. The rtx
+  run there takes 32 s instead of 7 s.
+- The job-boundary windows rest on cycles probed on the RTL. The run checks
+  the port events of a trial without a request against them, but a change of
+  the design that moved the boundary without moving those events would move
+  the windows unseen.
+
+5 Open points
+=============
+
+No run fails on the current design. The following behaviour of the design
+is recorded here because the specification does not decide it.
+
+The specification says that the scheduler takes a regeneration job at its
+next job boundary (sections 6.1 and 6.4) and first at each boundary where it
+is waiting (section 5.3), but gives no time from the request to the job being
+ready. The Rosefish-TXE Design Specification, section 3.2, leaves that time
+out of the retransmit bound. In the rtx run the design sent the range behind
+job B in all 20 trials whose request was transferred at or before the cut of
+job A's last segment, with the first regenerated beat up to 242 cycles after
+the request. A hand run with ``+boundary_early=50`` shows where this starts.
+A request transferred 34 or more cycles before the scheduler takes its next
+job was sent at that boundary, and one transferred 33 cycles before waited
+for one further job. In the cycles of 1.4 these are the requests at 112 and
+113 for a TCP job A, and at 98 and 99 for a Send. The bench therefore checks
+only that the range leaves ahead of the second job after the request, and
+ahead of the first where the request came 40 cycles before it was taken.

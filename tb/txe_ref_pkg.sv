@@ -35,6 +35,7 @@ package txe_ref_pkg;
   localparam int     DMA_MAX_BYTES = 2048;
   localparam int     FIFO_BEATS    = 64;
   localparam int     HEADER_BOUND  = 11;
+  localparam int     ROUND_TRIP    = 48;
   localparam int     CONFIG_BOUND  = 40;
   localparam longint FOREVER       = 64'h7fff_ffff_ffff_ffff;
 
@@ -261,6 +262,7 @@ package txe_ref_pkg;
     int        tag;
     int        conn;
     string     owner;
+    longint    cycle = -1;
 
     function bit [95:0] word();
       return dma_word(addr, length, tag, conn);
@@ -319,6 +321,10 @@ package txe_ref_pkg;
     bit [31:0]  seq_choices[$];
     int         frag_base;
     longint     first_cycle;
+    longint     taken_cycle = -1;
+    longint     first_beat = -1;
+    longint     final_segment_beat = -1;
+    longint     final_dma_cycle = -1;
     bit         done;
     bit         lost;
 
@@ -424,6 +430,8 @@ package txe_ref_pkg;
     bit            error;
     bit            header_left;
     bit            regen_left;
+    longint        taken_cycle = -1;
+    longint        header_cycle = -1;
     longint        regen_cycle;
 
     function bit [64:0] word();
@@ -823,6 +831,7 @@ package txe_ref_pkg;
     int             unfinished;
 
     int             segments_sent;
+    int             write_segments;
     int             requests_taken;
     int             error_beats;
     int             requests_regenerated;
@@ -880,6 +889,7 @@ package txe_ref_pkg;
     function void descriptor(txe_descriptor train, longint cycle);
       txe_connection state = model.connections[train.conn];
       job_list_t     jobs;
+      train.taken_cycle = cycle;
       if (train.op == OP_SETUP) begin
         if (waiting[train.conn].items.size() > 0)
           fail($sformatf("testbench: conn %0d set up again while its replies are in flight (%s)", train.conn, pending()));
@@ -907,6 +917,7 @@ package txe_ref_pkg;
       requests_taken++;
       unfinished++;
       entries.push_back(request);
+      request.taken_cycle = cycle;
       if (!model.connections[request.conn].known)
         fail($sformatf("testbench: %s on a connection whose context is not known", request.text()));
       job = model.retransmit(request, beat);
@@ -930,6 +941,7 @@ package txe_ref_pkg;
       seen.length = int'(word[75:64]);
       seen.tag    = int'(word[83:76]);
       seen.conn   = int'(word[92:84]);
+      seen.cycle  = cycle;
       if (word[95:93] != 0)
         fail($sformatf("DMA request with spare bits set: %h", word));
       if (seen.length < 1 || seen.length > DMA_MAX_BYTES)
@@ -950,8 +962,9 @@ package txe_ref_pkg;
       txe_dma_request expected;
       txe_dma_request seen;
       while (dma_expected.size() > 0 && dma_seen.size() > 0) begin
-        expected = dma_expected.pop_front();
-        seen     = dma_seen.pop_front();
+        expected       = dma_expected.pop_front();
+        seen           = dma_seen.pop_front();
+        expected.cycle = seen.cycle;
         if (expected.word() != seen.word())
           fail($sformatf("DMA request %s, expected %s for %s", seen.text(), expected.text(), expected.owner));
       end
@@ -1032,9 +1045,15 @@ package txe_ref_pkg;
 
       if (beat_index == 0) begin
         segment_started = 1;
+        if (segment.reply.first_beat < 0)
+          segment.reply.first_beat = cycle;
+        if (current.ends_reply && segment_index == current.segments.size() - 1)
+          segment.reply.final_segment_beat = cycle;
         foreach (segment.dma[i])
           dma_expected.push_back(segment.dma[i]);
         match_dma();
+        if (current.ends_reply && segment_index == current.segments.size() - 1 && segment.dma.size() > 0)
+          segment.reply.final_dma_cycle = segment.dma[segment.dma.size() - 1].cycle;
         if (segment.reply.seq_choices.size() > 0) begin
           first_seq = user[95:64] - 32'(segment.offset);
           foreach (segment.reply.seq_choices[i])
@@ -1074,6 +1093,8 @@ package txe_ref_pkg;
       beat_index++;
       if (beat_index == segment.beats()) begin
         segments_sent++;
+        if (segment.kind == KIND_WRITE)
+          write_segments++;
         finished_segment = segment;
         beat_index       = 0;
         segment_index++;
@@ -1125,7 +1146,8 @@ package txe_ref_pkg;
       else if (data != header.data)
         fail($sformatf("header beat data %h (bits above 137 %s), expected %h, for %s", data[137:0],
                        (data[511:138] == 0) ? "clear" : "set", header.data[137:0], header.request.text()));
-      header.request.header_left = 1;
+      header.request.header_left  = 1;
+      header.request.header_cycle = cycle;
       latency = cycle - header.cycle;
       if (ready_low_cycle < header.cycle) begin
         if (latency > worst_latency)

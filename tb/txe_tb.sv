@@ -19,6 +19,7 @@ module txe_tb;
   localparam int     READY_SETTLE      = 150;
   localparam longint STALL_LIMIT       = 6000;
   localparam longint DESC_WAIT_LIMIT   = 40000;
+  localparam int     WORKLOAD_LATENCY  = 14;
 
   string  test_name = "workload";
   int     seed = 1;
@@ -154,6 +155,7 @@ module txe_tb;
   longint fabric_release_cycle;
   longint last_progress;
   bit     present_in_reset;
+  bit     shifting;
 
   function automatic void fail(string text);
     if (!failed) begin
@@ -317,6 +319,7 @@ module txe_tb;
 
   txe_retransmit rtx_queue[$];
   bit            rtx_taken;
+  longint        rtx_not_before;
 
   function automatic void rtx_flush();
     foreach (rtx_queue[i])
@@ -343,7 +346,7 @@ module txe_tb;
   always @(negedge tb_core_clk) begin
     if (rtx_taken || rtx_valid !== 1'b1) begin
       rtx_taken = 0;
-      if (rtx_queue.size() > 0 && (core_rst_n === 1'b1 || present_in_reset)) begin
+      if (rtx_queue.size() > 0 && (core_rst_n === 1'b1 || present_in_reset) && cycle >= rtx_not_before) begin
         rtx_valid = 1;
         rtx_data  = rtx_queue[0].word();
       end
@@ -371,6 +374,7 @@ module txe_tb;
   int             pay_gap_percent;
   int             dma_ready_percent = 100;
   longint         worst_first_beat;
+  int             round_trip;
 
   function automatic void dma_flush();
     responses.delete();
@@ -413,6 +417,9 @@ module txe_tb;
       else if (responses.size() > 0) begin
         if (response_beat == 0 && cycle - response_cycle[0] > worst_first_beat)
           worst_first_beat = cycle - response_cycle[0];
+        if (response_beat == 0 && round_trip > 0 && cycle - response_cycle[0] > longint'(round_trip))
+          fail($sformatf("testbench: DMA response to %s started %0d cycles after its request, past the round trip of %0d",
+                         responses[0].text(), cycle - response_cycle[0], round_trip));
         response_beat++;
         if (response_beat == responses[0].beats()) begin
           scoreboard.response_done(responses[0]);
@@ -470,6 +477,8 @@ module txe_tb;
 
   int     seg_ready_percent = 100;
   bit     seg_hold_low;
+  bit     seg_drop_header;
+  bit     seg_header_dropped;
 
   bit     beat_window_armed;
   longint beat_window_start = -1;
@@ -540,8 +549,14 @@ module txe_tb;
     logic [1:0] earlier;
     #(0.05);
     earlier     = {seg_tvalid, dma_valid};
-    seg_tready = !seg_hold_low && (seg_ready_percent >= 100 || ready_random.chance(seg_ready_percent));
-    dma_ready  = dma_ready_percent >= 100 || ready_random.chance(dma_ready_percent);
+    seg_tready = !seg_hold_low && (seg_ready_percent >= 100 || ready_random.chance(seg_ready_percent)) && !shifting;
+
+    // One low cycle on the first offer of a header beat
+    if (seg_drop_header && !seg_header_dropped && seg_tvalid === 1'b1 && seg_tid === 1'b1) begin
+      seg_tready         = 0;
+      seg_header_dropped = 1;
+    end
+    dma_ready  = (dma_ready_percent >= 100 || ready_random.chance(dma_ready_percent)) && !shifting;
     #(0.01);
     if (started && core_rst_n === 1'b1 && {seg_tvalid, dma_valid} !== earlier)
       fail("seg_tvalid or dma_valid changed with its ready");
@@ -570,7 +585,7 @@ module txe_tb;
   endfunction
 
   always @(posedge tb_core_clk) begin
-    if (started) begin
+    if (started && !shifting) begin
       if (test_mode === 1'b0 && scan_out !== 16'h0000)
         fail($sformatf("scan_out is %h in functional mode", scan_out));
       if ((core_rst_n === 1'b1 || core_low_edges >= 3)
@@ -612,7 +627,7 @@ module txe_tb;
   //  Stream rules
   // ----------------------------------------------------------------
 
-  wire stream_checks = started && core_rst_n === 1'b1;
+  wire stream_checks = started && core_rst_n === 1'b1 && !shifting;
 
   segment_held : assert property (@(posedge tb_core_clk) disable iff (!stream_checks)
       (seg_tvalid && !seg_tready) |=> (seg_tvalid && $stable(seg_tdata) && $stable(seg_tkeep)
@@ -771,7 +786,7 @@ module txe_tb;
       bus_phase          = 0;
       previous_hresp     = 0;
       previous_hreadyout = 1;
-      if (started && fabric_low_edges >= 3 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
+      if (started && !shifting && fabric_low_edges >= 3 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0))
         fail("ahb_hreadyout low or ahb_hresp ERROR while fabric_rst_n is held low");
     end
     else if (started) begin
@@ -1025,6 +1040,12 @@ module txe_tb;
     int            wide[8]   = '{5, 261, 130, 511, 64, 300, 400, 17};
     int            narrow[8] = '{6, 262, 131, 510, 65, 301, 401, 18};
 
+    // Responses queue behind each other when requests come in a burst, so
+    // the latency is set below the round trip by the longest such wait
+    dma_latency_low = WORKLOAD_LATENCY;
+    void'($value$plusargs("dma_latency=%d", dma_latency_low));
+    dma_latency_high = dma_latency_low;
+    round_trip       = ROUND_TRIP;
     start_engine();
     bus_read(REG_LANES, lanes);
     if (lanes == 0)
@@ -1152,6 +1173,37 @@ module txe_tb;
   //  Run: RPC-over-RDMA replies
   // ----------------------------------------------------------------
 
+  task automatic rdma_reply(int conn, int op, int plen, bit [31:0] lengths[$]);
+    txe_descriptor reply = null;
+    while (reply == null) begin
+      reply = traffic.rdma(conn, op, plen, lengths);
+      if (reply == null)
+        @(negedge tb_core_clk);
+    end
+    send(reply);
+  endtask
+
+  // Chunk segments that receive no bytes, by a zero length at the start,
+  // between others and at the end, or because the data ends before them.
+  // Only the segments that carry data may send RDMA Writes.
+  task automatic zero_chunks(int conn);
+    bit [31:0] lengths[$];
+    int        writes = scoreboard.write_segments;
+    lengths = '{0, 100, 0, 200, 0};
+    rdma_reply(conn, OP_MSG, 300, lengths);
+    lengths = '{132, 50};
+    rdma_reply(conn, OP_NOMSG, 100, lengths);
+    lengths = '{64, 0};
+    rdma_reply(conn, OP_MSG, 0, lengths);
+    lengths = '{0, 0, 0, 0, 0, 0, 0, 64};
+    rdma_reply(conn, OP_MSG, 64, lengths);
+    lengths = '{0, 32};
+    rdma_reply(conn, OP_NOMSG, 0, lengths);
+    wait_idle();
+    if (scoreboard.write_segments - writes != 5)
+      fail($sformatf("%0d RDMA Writes for the zero-byte chunk replies, expected 5", scoreboard.write_segments - writes));
+  endtask
+
   task automatic test_rdma();
     int mss_list[6] = '{64, 1024, 4096, 9000, 1460, 200};
     int conns[6]    = '{32, 288, 97, 353, 450, 191};
@@ -1168,6 +1220,7 @@ module txe_tb;
     feed_until(70);
     feeding = 0;
     wait_idle();
+    zero_chunks(288);
     for (int c = 0; c < 6; c++)
       ctx_check(conns[c]);
     finish_test();
@@ -1461,7 +1514,198 @@ module txe_tb;
     // Header beats ahead of their segments, and FRAG writes under contention
     header_order(4);
     frag_contention(6);
+    job_boundary();
     finish_test();
+  endtask
+
+  // ----------------------------------------------------------------
+  //  Run part: retransmits at a job boundary
+  // ----------------------------------------------------------------
+
+  // A trial runs from an idle engine: a long TCP reply on conn 16, job A,
+  // then TCP replies B and C on conn 18, and a retransmit of reply Z on
+  // quiet conn 14 transferred a set number of cycles after the long
+  // reply's last descriptor word. Job A is a short TCP reply on conn 16,
+  // or an RDMA reply on conn 24 with no data, whose only job is its Send.
+  //
+  // No port shows a job boundary. The cycles below, counted from that
+  // descriptor word, were read off the RTL with a probe of the scheduler,
+  // and a trial runs the same way each time from there. Each sweep first
+  // checks the port events of a trial without a request against them.
+
+  // Probed cycles, TCP job A and Send: A taken, A's last segment cut (B is
+  // taken in the next cycle), that segment dispatched to a lane
+  localparam longint BOUNDARY_TAKE_A[2]   = '{126, 126};
+  localparam longint BOUNDARY_CUT[2]      = '{145, 131};
+  localparam longint BOUNDARY_DISPATCH[2] = '{223, 209};
+
+  // Port events: A's last DMA request (none for a Send), first beats of
+  // A's last segment, of B and of C
+  localparam longint BOUNDARY_A_DMA[2]    = '{152, -1};
+  localparam longint BOUNDARY_A_BEAT[2]   = '{230, 215};
+  localparam longint BOUNDARY_B_BEAT[2]   = '{236, 220};
+  localparam longint BOUNDARY_C_BEAT[2]   = '{381, 361};
+
+  // A request this far ahead of the cycle in which B is taken must have
+  // its range sent ahead of B
+  localparam longint BOUNDARY_LEAD = 40;
+
+  int            boundary_early = 4;
+  txe_descriptor boundary_z;
+  int            boundary_behind;
+  longint        boundary_header_worst;
+  longint        boundary_regen_worst;
+
+  task automatic boundary_trial(bit send_job, bit drop, longint at, output txe_descriptor jobs[3],
+                                output txe_retransmit request, output longint start);
+    txe_descriptor lead;
+    bit [31:0]     chunk[$];
+    wait_idle();
+    cycles(16);
+    lead = traffic.tcp(16, 8156);
+    if (send_job) begin
+      chunk.push_back(64);
+      jobs[0] = traffic.rdma(24, OP_MSG, 0, chunk);
+    end
+    else
+      jobs[0] = traffic.tcp(16, 988);
+    jobs[1] = traffic.tcp(18, 8000);
+    jobs[2] = traffic.tcp(18, 988);
+    request = null;
+    start   = 0;
+    if (lead == null || jobs[0] == null || jobs[1] == null || jobs[2] == null) begin
+      fail("testbench: no tag for a boundary trial");
+      return;
+    end
+    send(lead);
+    foreach (jobs[j])
+      send(jobs[j]);
+    while (lead.taken_cycle < 0)
+      @(negedge tb_core_clk);
+    start = lead.taken_cycle;
+    if (at >= 0) begin
+      request = traffic.exact(boundary_z, 100, 600);
+      rtx_not_before = start + at;
+      rtx_queue.push_back(request);
+    end
+    seg_header_dropped = 0;
+    seg_drop_header    = drop;
+    wait_idle();
+    seg_drop_header = 0;
+    rtx_not_before  = 0;
+    if (request == null)
+      return;
+    if (request.taken_cycle != start + at)
+      fail($sformatf("testbench: boundary request taken at cycle %0d, aimed at %0d", request.taken_cycle, start + at));
+    if (drop && !seg_header_dropped)
+      fail("testbench: seg_tready was not dropped under a header beat");
+  endtask
+
+  task automatic boundary_calibrate(int kind);
+    txe_descriptor jobs[3];
+    txe_retransmit request;
+    longint        start;
+    longint        seen[4];
+    longint        expected[4];
+    string         job_text = "TCP reply";
+    if (kind != 0)
+      job_text = "Send";
+    boundary_trial(kind != 0, 0, -1, jobs, request, start);
+    if (failed)
+      return;
+    seen[0]  = (jobs[0].final_dma_cycle < 0) ? -1 : jobs[0].final_dma_cycle - start;
+    seen[1]  = jobs[0].final_segment_beat - start;
+    seen[2]  = jobs[1].first_beat - start;
+    seen[3]  = jobs[2].first_beat - start;
+    expected = '{BOUNDARY_A_DMA[kind], BOUNDARY_A_BEAT[kind], BOUNDARY_B_BEAT[kind], BOUNDARY_C_BEAT[kind]};
+    if (seen != expected)
+      fail($sformatf({"testbench: the boundary trial for a %s ran off its probed cycles (A's last DMA request %0d, ",
+                      "A's last segment %0d, B %0d, C %0d, expected %0d, %0d, %0d, %0d); the job boundary must be found again"},
+                     job_text, seen[0], seen[1], seen[2], seen[3],
+                     expected[0], expected[1], expected[2], expected[3]));
+  endtask
+
+  task automatic boundary_check(int kind, bit drop, longint at, txe_descriptor jobs[3], txe_retransmit request);
+    longint header;
+    longint regen;
+    string  job_text = "TCP";
+    string  ready_text = "high";
+    string  where;
+    if (request == null)
+      return;
+    if (kind != 0)
+      job_text = "Send";
+    if (drop)
+      ready_text = "low once";
+    header = request.header_cycle - request.taken_cycle;
+    regen  = request.regen_cycle - request.taken_cycle;
+    where  = $sformatf("request %0d cycles after the long reply's last word, job A a %s, seg_tready %s", at,
+                       job_text, ready_text);
+
+    // The one low cycle holds the header beat in the output register
+    if (header > longint'(HEADER_BOUND) + longint'(drop))
+      fail($sformatf("header beat %0d cycles after its request (%s)", header, where));
+    if (!drop && header > boundary_header_worst)
+      boundary_header_worst = header;
+    if (regen > boundary_regen_worst)
+      boundary_regen_worst = regen;
+
+    $display("boundary %s, seg_tready %s, request at %0d: header beat %0d, first regenerated beat %0d, A %0d, B %0d, C %0d",
+             job_text, ready_text, at, header, regen,
+             jobs[0].final_segment_beat - request.taken_cycle, jobs[1].first_beat - request.taken_cycle,
+             jobs[2].first_beat - request.taken_cycle);
+
+    if (at >= BOUNDARY_TAKE_A[kind] && request.regen_cycle <= jobs[0].final_segment_beat)
+      fail($sformatf("regenerated range ahead of job A's last segment (%s)", where));
+    if (request.regen_cycle >= jobs[2].first_beat)
+      fail($sformatf("regenerated range behind job C, two jobs after its request (%s)", where));
+    if (at <= BOUNDARY_CUT[kind] - BOUNDARY_LEAD + 1 && request.regen_cycle >= jobs[1].first_beat)
+      fail($sformatf("regenerated range behind job B, though requested %0d cycles before B was taken (%s)",
+                     BOUNDARY_CUT[kind] + 1 - at, where));
+    if (at <= BOUNDARY_CUT[kind] && request.regen_cycle >= jobs[1].first_beat)
+      boundary_behind++;
+  endtask
+
+  task automatic boundary_sweep(int kind, bit drop, longint centre, int early);
+    txe_descriptor jobs[3];
+    txe_retransmit request;
+    longint        start;
+    for (int k = -early; k <= 4 && !failed; k++) begin
+      boundary_trial(kind != 0, drop, centre + longint'(k), jobs, request, start);
+      boundary_check(kind, drop, centre + longint'(k), jobs, request);
+    end
+  endtask
+
+  task automatic job_boundary();
+    txe_descriptor jobs[3];
+    txe_retransmit request;
+    longint        start;
+    longint        lead_at;
+    setup(14, random.word(), 1460, 12, CONN_TCP, 1);
+    setup(16, random.word(), 256, 18, CONN_TCP, 0);
+    setup(18, random.word(), 1460, 18, CONN_TCP, 0);
+    setup(24, random.word(), 1024, 12, CONN_RDMA, 0);
+    wait_idle();
+    boundary_z = traffic.tcp(14, 3000);
+    send(boundary_z);
+    wait_idle();
+    void'($value$plusargs("boundary_early=%d", boundary_early));
+
+    // Around the cut of A's last segment and around its dispatch, and
+    // once well ahead of the cut
+    for (int kind = 0; kind < 2; kind++) begin
+      boundary_calibrate(kind);
+      for (int drop = 0; drop < 2; drop++) begin
+        boundary_sweep(kind, drop[0], BOUNDARY_CUT[kind], boundary_early);
+        boundary_sweep(kind, drop[0], BOUNDARY_DISPATCH[kind], 4);
+        lead_at = BOUNDARY_CUT[kind] + 1 - BOUNDARY_LEAD;
+        boundary_trial(kind != 0, drop[0], lead_at, jobs, request, start);
+        boundary_check(kind, drop[0], lead_at, jobs, request);
+      end
+    end
+    $display("FIGURE rtx_boundary_header_worst_cycles %0d", boundary_header_worst);
+    $display("FIGURE rtx_boundary_regen_worst_cycles %0d", boundary_regen_worst);
+    $display("FIGURE rtx_boundary_behind_next_job %0d", boundary_behind);
   endtask
 
   // ----------------------------------------------------------------
@@ -2440,6 +2684,59 @@ module txe_tb;
     ctx_check(330);
     if (scoreboard.requests_taken == 0 || scoreboard.segments_sent == 0)
       fail("testbench: no traffic ran in capture mode");
+    scan_load();
+  endtask
+
+  // A scan load between captures: both resets held, scan_en high for
+  // SHIFT_EDGES scan_clk edges, then low again. The ports carry chain data
+  // while scan_en is high, so the port checks and the readies are off
+  // until the resets have acted. The macros' enables are off in shift,
+  // so conn 330's context word, FRAG row, CHUNK row and header image must
+  // come through it and the resets that follow.
+  localparam int SHIFT_EDGES = 163;
+
+  task automatic scan_load();
+    txe_descriptor reply;
+    txe_retransmit request;
+    wait_idle();
+    cycles(20);
+    core_rst_n   = 0;
+    fabric_rst_n = 0;
+    shifting     = 1;
+    cycles(4);
+    scan_en = 1;
+    cycles(SHIFT_EDGES);
+    scan_en = 0;
+    cycles(8);
+    shifting = 0;
+    cycles(4);
+    core_rst_n   = 1;
+    fabric_rst_n = 1;
+    cycles(int'(RESET_COPY_BOUND));
+    bus_check(REG_CTRL, 0, 32'h1);
+    bus_write(REG_CTRL, 1);
+    cycles(CONFIG_BOUND + 4);
+    ctx_check(330);
+
+    // The newest reply of conn 330 again from its first byte, so that the
+    // header image is read as well
+    reply = null;
+    foreach (traffic.unacked[330].items[i])
+      if (traffic.unacked[330].items[i].done)
+        reply = traffic.unacked[330].items[i];
+    if (reply == null) begin
+      fail("testbench: no reply of conn 330 left to retransmit after the scan load");
+      return;
+    end
+    request = traffic.exact(reply, 0, (reply.stream_length() < 300) ? reply.stream_length() : 300);
+    if (request == null) begin
+      fail("testbench: the reply of conn 330 has left the eight-fragment window");
+      return;
+    end
+    rtx_queue.push_back(request);
+    wait_idle();
+    if (request.error)
+      fail($sformatf("%s found no fragment after the scan load", request.text()));
   endtask
 
   // ----------------------------------------------------------------
