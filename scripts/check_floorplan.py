@@ -240,8 +240,8 @@ def check_chains(design, path):
         nets = set() if inverted else {net}
         for instance, pin in design["nets"].get(net, []):
             master = components.get(instance, {}).get("master", "")
-            if depth and pin == "A" and master.startswith(("BUF", "HB", "INV")):
-                nets |= reach(pins.get((instance, "Y")), inverted != master.startswith("INV"), depth - 1)
+            if depth and pin == "A" and master.startswith(("BUF", "HB", "INV", "CKINV")):
+                nets |= reach(pins.get((instance, "Y")), inverted != master.startswith(("INV", "CKINV")), depth - 1)
         return nets
 
     per_group = Counter()
