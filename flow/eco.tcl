@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-#  eco.tcl   Hold cells and rerouting on the routed layout
+#  eco.tcl   Hold cells, slew buffers and rerouting after routing
 # ------------------------------------------------------------------
 
 source [file dirname [info script]]/setup.tcl
@@ -40,6 +40,25 @@ foreach file [glob $build_dir/eco_hold_*.txt] {
   close $input
 }
 
+# An endpoint may need hold in one mode and lack setup in another, so
+# its room is the least setup slack of every mode and corner
+foreach file [glob $build_dir/eco_setup_*.txt] {
+  set input [open $file]
+  while {[gets $input line] >= 0} {
+    if {[string match "#*" $line]} {
+      continue
+    }
+    if {[llength $line] != 2 || ![string is double [lindex $line 1]]} {
+      error "$file: unparsed line: $line"
+    }
+    lassign $line pin setup_slack
+    if {[dict exists $setup $pin] && $setup_slack < [dict get $setup $pin]} {
+      dict set setup $pin $setup_slack
+    }
+  }
+  close $input
+}
+
 # Cells for the hold still wanted at the fast corner, as many as the
 # setup slack leaves room for at the slow one
 set edits {}
@@ -61,41 +80,76 @@ foreach entry $left_out {
 }
 
 # ------------------------------------------------------------------
-#  Drivers of pins over the slew limit
+#  Pins over the slew limit
 # ------------------------------------------------------------------
 
-# The drivers are reported, not edited. A buffer before their loads, and
-# resizing them in place, each left the router with about 8,000
-# violations on the databases of layout runs 12 and 15.
-set drivers [dict create]
+# The constraints' limit, not the lists' tighter one: the lists also
+# name pins that pass, which are left alone
+set slew_limit 150.0
+
+set slew_loads   [dict create]
+set slew_outputs [dict create]
+set slew_setup   [dict create]
 foreach file [glob $build_dir/eco_slew_*.txt] {
   set input [open $file]
   while {[gets $input line] >= 0} {
     if {[string match "#*" $line]} {
       continue
     }
-    if {[llength $line] != 4 || ![string is double [lindex $line 3]]} {
+    if {[llength $line] != 4 || ![string is double [lindex $line 1]] || ![string is double [lindex $line 3]]} {
       error "$file: unparsed line: $line"
     }
     lassign $line pin slew driver setup_slack
-    dict set drivers $driver 1
+    if {$slew <= $slew_limit} {
+      continue
+    }
+    if {![dict exists $slew_setup $driver] || $setup_slack < [dict get $slew_setup $driver]} {
+      dict set slew_setup $driver $setup_slack
+    }
+    if {[get_property [get_pins $pin] direction] eq "input"} {
+      dict set slew_loads $driver $pin 1
+    } else {
+      dict set slew_outputs $driver $pin
+    }
   }
   close $input
 }
-puts "ECO slew: [dict size $drivers] drivers of pins over $eco_slew_limit ps, left as they are"
+
+# One buffer for each driver, before its loads over the limit, or all
+# its loads where only its own pin is over. A buffer is taken as a
+# delay cell at SS, and the setup slack must keep the ECO's share.
+set slew_edits {}
+set slew_short {}
+dict for {driver setup_slack} $slew_setup {
+  if {$setup_slack - $eco_cell_slow < $eco_setup_keep} {
+    lappend slew_short "$driver setup $setup_slack"
+    continue
+  }
+  if {[dict exists $slew_loads $driver]} {
+    set pins [dict keys [dict get $slew_loads $driver]]
+  } else {
+    set output [get_pins [dict get $slew_outputs $driver]]
+    set pins [get_full_name [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]]
+  }
+  lappend slew_edits $driver $pins
+}
+puts "ECO slew: [dict size $slew_setup] drivers of pins over $slew_limit ps, [expr {[llength $slew_edits] / 2}] buffered, [llength $slew_short] short of room"
+foreach entry $slew_short {
+  puts "  short of room: $entry"
+}
 
 # ------------------------------------------------------------------
 #  Nets of the last router violations
 # ------------------------------------------------------------------
 
 set report [open $build_dir/10_route_drc.rpt]
-set names {}
+set drc_nets {}
 foreach {all name} [regexp -all -inline {net:(\S+)} [read $report]] {
-  lappend names $name
+  lappend drc_nets $name
 }
 close $report
-set names [lsort -unique $names]
-puts "ECO nets: [llength $names] $names"
+set drc_nets [lsort -unique $drc_nets]
+puts "ECO nets: [llength $drc_nets] $drc_nets"
 
 # ------------------------------------------------------------------
 #  Edits
@@ -109,6 +163,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 
+# Hold cells
 unset_dont_use $hold_cells
 foreach {pin cells} $edits {
   for {set index 0} {$index < $cells} {incr index} {
@@ -116,13 +171,55 @@ foreach {pin cells} $edits {
       -buffer_name eco_hold_ -net_name eco_hold_
   }
 }
+set_dont_use $dont_use_cells
+
+# Slew buffers, each halfway from its driver to the mean of its pins. A
+# point over a macro moves out past the macro's nearest edge.
+set slew_buffer BUFx4_ASAP7_75t_R
+set halo [ord::microns_to_dbu $macro_halo]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [$inst getBBox]
+  }
+}
+foreach {driver pins} $slew_edits {
+  set loads [get_pins $pins]
+  lassign [[$block findInst $driver] getLocation] driver_x driver_y
+  set sum_x 0
+  set sum_y 0
+  foreach load $loads {
+    lassign [[$block findInst [get_full_name [get_cells -of_objects $load]]] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {($driver_x + $sum_x / [llength $loads]) / 2}]
+  set y [expr {($driver_y + $sum_y / [llength $loads]) / 2}]
+
+  foreach macro $macros {
+    if {$x > [$macro xMin] && $x < [$macro xMax] && $y > [$macro yMin] && $y < [$macro yMax]} {
+      set exits [list \
+        [expr {$x - [$macro xMin]}] [list [expr {[$macro xMin] - $halo}] $y] \
+        [expr {[$macro xMax] - $x}] [list [expr {[$macro xMax] + $halo}] $y] \
+        [expr {$y - [$macro yMin]}] [list $x [expr {[$macro yMin] - $halo}]] \
+        [expr {[$macro yMax] - $y}] [list $x [expr {[$macro yMax] + $halo}]]]
+      lassign [lindex [lsort -real -stride 2 -index 0 $exits] 1] x y
+    }
+  }
+
+  insert_buffer -buffer_cell $slew_buffer -load_pins $loads \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name eco_slew_ -net_name eco_slew_
+}
 
 # Only the new cells move
 set added {}
 set locked {}
+set wanted [dict create]
 foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]]} {
     lappend added $inst
+    dict set wanted [$inst getName] [$inst getLocation]
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -132,20 +229,65 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+
+# A cell that legalization carried far from its place is taken out
+# again, and its loads go back to its input net. In layout run 21 a
+# hold cell moved 52 um and func setup at SS fell by 115 ps; the 7.5 um
+# move of run 16 left setup within 1 ps.
+set move_limit [ord::microns_to_dbu 10.0]
+set kept {}
+set taken_out {}
+set taken_out_nets {}
+foreach inst $added {
+  lassign [dict get $wanted [$inst getName]] x y
+  lassign [$inst getLocation] placed_x placed_y
+  if {abs($placed_x - $x) + abs($placed_y - $y) <= $move_limit} {
+    lappend kept $inst
+    continue
+  }
+  set input_net  [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  set loads {}
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  lappend taken_out "[$inst getName] before $loads, moved [format %.1f [ord::dbu_to_microns [expr {abs($placed_x - $x) + abs($placed_y - $y)}]]] um"
+  lappend taken_out_nets [$input_net getName]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+set added $kept
 check_placement
 connect_supplies
-puts "ECO cells: [llength $added]"
+puts "ECO cells: [llength $added], [llength $taken_out] taken out"
+foreach entry $taken_out {
+  puts "  taken out: $entry"
+}
 
 # The nets of new cells, and those the check named, are routed again
+set rerouted [dict create]
+foreach name $drc_nets {
+  dict set rerouted $name router_violation
+}
+foreach name [lsort -unique $taken_out_nets] {
+  if {[$block findNet $name] ne "NULL"} {
+    dict set rerouted $name taken_out
+  }
+}
 foreach inst $added {
+  set reason [expr {[string match eco_slew_* [$inst getName]] ? "slew_buffer" : "hold_cell"}]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      lappend names [$net getName]
+      dict set rerouted [$net getName] $reason
     }
   }
 }
-foreach name [lsort -unique $names] {
+dict for {name reason} $rerouted {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
     error "ECO net $name is not in the database"
@@ -157,9 +299,24 @@ foreach name [lsort -unique $names] {
 }
 global_route -end_incremental
 
+set output [open $build_dir/11_eco_nets.txt w]
+puts $output "# net reason: the nets whose wires the ECO removed, written by flow/eco.tcl"
+foreach name [lsort [dict keys $rerouted]] {
+  puts $output "$name [dict get $rerouted $name]"
+}
+close $output
+puts "ECO rerouted: [dict size $rerouted] nets, listed in 11_eco_nets.txt"
+
+# ------------------------------------------------------------------
+#  Detailed route
+# ------------------------------------------------------------------
+
+# From M2 up, as in the routing stage. With M1 open, edits that route
+# long nets again walled in the scan enable pins of the registers
+# beside them (layout runs 12 and 15).
 detailed_route \
   -output_drc           $build_dir/11_eco_route_drc.rpt \
-  -bottom_routing_layer M1 \
+  -bottom_routing_layer M2 \
   -top_routing_layer    M7 \
   -droute_end_iter      64
 
@@ -168,4 +325,5 @@ connect_supplies
 check_placement
 
 detailed_route -check_only -output_drc $build_dir/11_eco_drc.rpt
+check_m1_wires
 save_stage 11_eco

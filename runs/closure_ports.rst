@@ -75,9 +75,11 @@ The V0.M1.AUX.3 marker of run 16 came from the router's M1 jogs at a
 NOR2x1 pin (record ``drc_v0_m1.rst``). Sign-off's DRC of run 19 found a
 second one at (183.49, 97.88). Run 21 routes from M2 up, reaching the
 pins by VIA12, and ``check_m1_wires`` stops the route stage if any signal
-wire remains on M1. Run 21 routed with no violation and no M1 wire.
+wire remains on M1. Run 21's route stage ended with no violation and no M1 wire.
 
-Run 21's ECO, with a draft of the slew repair, put a delay cell before
+Run 21's ECO ran a draft of the slew repair that still routed on M1 and
+left 4,923 router violations (record ``eco_routing.rst``). It also put a
+delay cell before
 ``u_payq.in_data[298]`` that legalization moved 52 um. Its setup room had
 come from the capture mode only, where the endpoint needed hold, and func
 setup at SS fell to -73.2 ps. The extracted sessions before the ECO now
@@ -105,6 +107,8 @@ Run   Change                    Setup SS     Hold      Slew pins    Sign-off
                                                                     1 DRC marker
 20    north pin order           +7.22        +5.19     4            --
 21    router off M1             -73.16       +4.75     4            --
+                                                                    (ECO: 4,923
+                                                                    violations)
 ====  ========================  ===========  ========  ===========  ==============
 
 Run 17 was restarted by an edit of the scan script during its run and its
