@@ -234,14 +234,19 @@ foreach inst $locked {
 # again, and its loads go back to its input net. In layout run 21 a
 # hold cell moved 52 um and func setup at SS fell by 115 ps; the 7.5 um
 # move of run 16 left setup within 1 ps.
-set move_limit [ord::microns_to_dbu 10.0]
+# Slew buffers stand halfway along long nets, where a move of up to 25 um
+# still splits the net. Four of them moved 17 to 19 um in a layout of the
+# lane change and, taken out, left their pins over the limit.
+set move_limit      [ord::microns_to_dbu 10.0]
+set slew_move_limit [ord::microns_to_dbu 25.0]
 set kept {}
 set taken_out {}
 set taken_out_nets {}
 foreach inst $added {
   lassign [dict get $wanted [$inst getName]] x y
   lassign [$inst getLocation] placed_x placed_y
-  if {abs($placed_x - $x) + abs($placed_y - $y) <= $move_limit} {
+  set limit [expr {[string match eco_slew_* [$inst getName]] ? $slew_move_limit : $move_limit}]
+  if {abs($placed_x - $x) + abs($placed_y - $y) <= $limit} {
     lappend kept $inst
     continue
   }
