@@ -556,7 +556,7 @@ run.
 Figure                       Bound     Workload
 ============================ ========= ==========================================
 egress_beats_per_kcycle      >= 1000   back-to-back TCP segments of 256 bytes
-                             (4 lanes) (mss 256), beats on egress in the 1,000
+                             (2 lanes) (mss 256), beats on egress in the 1,000
                                        cycles after the first beat
 lane_cycles_per_segment      <= 16     back-to-back segments of 64 bytes (mss 64),
                                        LANES times the mean cycles between
@@ -566,7 +566,7 @@ retransmit_latency_cycles    <= 11     worst case over retransmits interleaved
                                        request's transfer to its header beat
 ============================ ========= ==========================================
 
-A lane is busy at most 16 cycles for each segment, so the egress bound is
-1,000 beats with four or more lanes and 250 beats for each lane with fewer.
-With the two lanes that the sizing rule chose, the bound is 500, and the
-specification's goal of 1,000 beats stays open.
+While the egress keeps up, a lane takes a 4-beat segment every 8 cycles, and
+the egress sends one beat a cycle at most. Two lanes thus fill every egress
+cycle with 4-beat segments, and the egress bound is 1,000 beats with two or
+more lanes.

@@ -168,3 +168,41 @@ the next beat boundary.
 
 ``stat_seg``, ``stat_drop``, ``stat_rtx`` and ``stat_err`` are one-cycle
 pulses in the core domain, counted by ``txe_config``.
+
+3.11 Segments to the lanes (lane_seg)
+-------------------------------------
+
+The scheduler dispatches segments to the lanes in turn, from lane 0 after a
+reset, on one ``lane_seg`` word with a ``lane_valid`` for each lane. A lane
+holds ``seg_ready`` high while its set-up part is free (Design
+Specification, section 1.2), which is once the last beat of its previous
+segment has been rotated, the first beat of that segment has been merged and
+the read token has been passed on. ``seg_ready`` is formed from the lane's
+own registers. A lane can therefore take a segment while the beats of its
+previous segment are still on the chain.
+
+A segment that starts with the header image has its HDR read requested in
+the cycle of its transfer, with the lane's index as the id. The read data
+arrives before the lane is free again, so a lane never has more than one
+HDR read outstanding.
+
+The lanes read the payload FIFO in dispatch order. A read token starts at
+lane 0 after a reset and passes to the next lane with the last read of a
+segment, or at once for a segment without payload. A lane reads only while
+it holds the token and the FIFO has a beat, and the read data lands two
+cycles after the read.
+
+3.12 Segment chain to the egress (chain)
+----------------------------------------
+
+The lanes' output registers are chained from lane 0 to the egress. Each
+lane passes its own beat while its ``turn`` bit is set and the beat from the
+lane before it otherwise. The egress sets one ``turn`` bit at a time, in
+dispatch order, and moves it on when it takes a beat with last set. A beat
+is taken in a cycle in which its lane has the turn and a valid beat and the
+egress's registered ``ready`` is high.
+
+Every beat of a segment carries that segment's metadata, which the beat part
+of the lane copies when it merges the segment's first beat. A segment that
+the lane takes behind it does not change the metadata of beats still on the
+chain.

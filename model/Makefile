@@ -22,6 +22,8 @@ model-bad:
 	@$(RUN) $(HERE)/txe_messages.m $(BUILD) BUG 3 'no free job entry'
 	@$(RUN) $(HERE)/txe_messages.m $(BUILD) BUG 4 \
 	  'out of segment order|Send left before the Writes'
+	@$(RUN) $(HERE)/txe_messages.m $(BUILD) BUG 5 \
+	  'another segment|out of order'
 	@$(RUN) $(HERE)/txe_rmw.m $(BUILD) BUG 1 \
 	  'no FRAG write lost|missed a FRAG write|wrong fragment|no fragment'
 	@$(RUN) $(HERE)/txe_rmw.m $(BUILD) BUG 2 \

@@ -21,6 +21,7 @@ const
   --   2  DMA requests not capped at DMA_BEATS
   --   3  one regeneration job entry in the scheduler
   --   4  egress takes whichever lane is ready
+  --   5  lane takes its next segment before the current one has read
   BUG        : 0;
 
 type
@@ -70,15 +71,21 @@ type
     index  : beats_t;
   end;
 
-  lane_state : enum { Idle, Stream };
-
-  lane_rec : record
-    state     : lane_state;
+  -- Part 0 is the segment whose beats leave next, part 1 the segment
+  -- taken behind it
+  part_rec : record
     seg       : seg_rec;
     read      : beats_t;
     read_done : boolean;
     out       : beats_t;
     buffered  : boolean;
+  end;
+
+  part_t : 0..1;
+
+  lane_rec : record
+    held : 0..2;
+    part : array [part_t] of part_rec;
   end;
 
   rtx_rec : record
@@ -189,8 +196,8 @@ begin
   if l = LANES-1 then return 0; else return l+1; end;
 end;
 
-function live_owners(owner : serial_t) : 0..SEG_SLOTS+LANES;
-var count : 0..SEG_SLOTS+LANES;
+function live_owners(owner : serial_t) : 0..SEG_SLOTS+2*LANES;
+var count : 0..SEG_SLOTS+2*LANES;
 begin
   count := 0;
   for i := 0 to SEG_SLOTS-1 do
@@ -201,8 +208,10 @@ begin
     end;
   end;
   for l : lane_t do
-    if lanes[l].state = Stream then
-      if lanes[l].seg.serial = owner then count := count + 1; end;
+    for p : part_t do
+      if p < lanes[l].held then
+        if lanes[l].part[p].seg.serial = owner then count := count + 1; end;
+      end;
     end;
   end;
   return count;
@@ -274,20 +283,38 @@ begin
   fifo_count := fifo_count + 1;
 end;
 
+-- A lane takes its next segment once the current one has read all its
+-- payload, while that segment's beats may still wait for egress
+function lane_free(l : lane_t) : boolean;
+begin
+  return lanes[l].held = 0 |
+         (lanes[l].held = 1 & (lanes[l].part[0].read_done | BUG = 5));
+end;
+
+-- The part that reads: the newer one once the older has read everything
+function reading_part(l : lane_t) : part_t;
+begin
+  if lanes[l].held = 2 & (lanes[l].part[0].read_done | BUG = 5) then
+    return 1;
+  else
+    return 0;
+  end;
+end;
+
 -- Lane takes a segment from the scheduler
 procedure lane_take(l : lane_t; seg : seg_rec);
+var p : part_t;
 begin
-  switch lanes[l].state
-  case Idle:
-    lanes[l].state := Stream;
-    lanes[l].seg := seg;
-    lanes[l].read := 0;
-    lanes[l].read_done := false;
-    lanes[l].out := 0;
-    lanes[l].buffered := false;
-  else
+  if !lane_free(l) then
     error "segment dispatched to a busy lane";
   end;
+  p := lanes[l].held;
+  lanes[l].part[p].seg := seg;
+  lanes[l].part[p].read := 0;
+  lanes[l].part[p].read_done := false;
+  lanes[l].part[p].out := 0;
+  lanes[l].part[p].buffered := false;
+  lanes[l].held := lanes[l].held + 1;
 end;
 
 -- Egress observer for the end of a segment on ID 0
@@ -350,7 +377,7 @@ begin
 
   for l : lane_t do
     undefine lanes[l];
-    lanes[l].state := Idle;
+    lanes[l].held := 0;
   end;
   read_turn := 0;
   out_turn := 0;
@@ -510,7 +537,7 @@ end;
 
 ruleset l : lane_t do
   rule "scheduler dispatches a segment"
-    l = dispatch & lanes[l].state = Idle &
+    l = dispatch & lane_free(l) &
     exists i : 0..SEG_SLOTS-1 do i < filled & !slots[i].sent end
   ==>
   var i : 0..SEG_SLOTS;
@@ -566,11 +593,13 @@ end;
 
 ruleset l : lane_t do
   rule "lane reads a payload beat"
-    lanes[l].state = Stream & read_turn = l & !lanes[l].buffered &
-    lanes[l].read < lanes[l].seg.beats & fifo_count > 0
+    lanes[l].held > 0 & read_turn = l &
+    !lanes[l].part[reading_part(l)].buffered &
+    lanes[l].part[reading_part(l)].read < lanes[l].part[reading_part(l)].seg.beats &
+    fifo_count > 0
   ==>
   begin
-    alias lane : lanes[l] do
+    alias lane : lanes[l].part[reading_part(l)] do
       if fifo[0].serial != lane.seg.serial then
         error "lane read a FIFO beat of another segment";
       end;
@@ -595,14 +624,18 @@ ruleset l : lane_t do
 
   -- A segment without payload still passes the read turn
   rule "lane composes a beat without payload"
-    lanes[l].state = Stream & !lanes[l].buffered & lanes[l].seg.beats = 0 &
-    lanes[l].out = 0 & read_turn = l
+    lanes[l].held > 0 & read_turn = l &
+    !lanes[l].part[reading_part(l)].buffered &
+    lanes[l].part[reading_part(l)].seg.beats = 0 &
+    lanes[l].part[reading_part(l)].out = 0
   ==>
   begin
-    lanes[l].out := 1;
-    lanes[l].buffered := true;
-    lanes[l].read_done := true;
-    read_turn := next_lane(l);
+    alias lane : lanes[l].part[reading_part(l)] do
+      lane.out := 1;
+      lane.buffered := true;
+      lane.read_done := true;
+      read_turn := next_lane(l);
+    end;
   end;
 end;
 
@@ -612,19 +645,24 @@ end;
 
 ruleset l : lane_t do
   rule "egress sends a segment beat on ID 0"
-    lanes[l].state = Stream & lanes[l].buffered &
+    lanes[l].held > 0 & lanes[l].part[0].buffered &
     (l = out_turn | (BUG = 4 & !mid_packet))
   ==>
   begin
-    alias lane : lanes[l] do
+    alias lane : lanes[l].part[0] do
       lane.buffered := false;
       if lane.out = out_beats(lane.seg) then
         if !lane.read_done then
           error "segment left before its payload was read";
         end;
         segment_left(lane.seg);
-        undefine lane;
-        lane.state := Idle;
+        if lanes[l].held = 2 then
+          lanes[l].part[0] := lanes[l].part[1];
+          undefine lanes[l].part[1];
+        else
+          undefine lanes[l].part[0];
+        end;
+        lanes[l].held := lanes[l].held - 1;
         mid_packet := false;
         out_turn := next_lane(l);
       else
@@ -715,7 +753,7 @@ begin
   return desc_next = REPLIES & !tj.valid & !rj.valid & !cj.valid &
          !current.valid & stored = 0 & filled = 0 & !dma.valid &
          pending_count = 0 & fifo_count = 0 &
-         (forall l : lane_t do lanes[l].state = Idle end) &
+         (forall l : lane_t do lanes[l].held = 0 end) &
          rtx_count = 0 & !lj.valid & !hb.valid & unfinished = 0;
 end;
 
@@ -773,7 +811,12 @@ cover "header beat between beats of a segment"
   hb.valid & mid_packet;
 
 cover "retransmit of the jumbo segment"
+  exists l : lane_t do exists p : part_t do
+    p < lanes[l].held & lanes[l].part[p].seg.kind = RegenJob &
+    lanes[l].part[p].seg.beats > FIFO_BEATS
+  end end;
+
+cover "a lane reads its next segment while the current one waits for egress"
   exists l : lane_t do
-    lanes[l].state = Stream & lanes[l].seg.kind = RegenJob &
-    lanes[l].seg.beats > FIFO_BEATS
+    lanes[l].held = 2 & lanes[l].part[1].read > 0
   end;

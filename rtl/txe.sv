@@ -320,7 +320,8 @@ module txe
   // ----------------------------------------------------------------
   // DATAPATH-BEGIN
   // Scan groups, balanced in flops for two lanes. The scheduler's segment
-  // store is spread over the groups an entry at a time (two bits an entry).
+  // store is spread over the groups an entry at a time (two bits an entry),
+  // and each lane's metadata copy sits in the group before the lane's own.
   localparam int          SCHED_GROUP        = 2;
   localparam logic [31:0] SCHED_STORE_GROUPS = 32'h0FFF_FE14;
   localparam int          PAYQ_GROUP         = 2;
@@ -404,8 +405,9 @@ module txe
 
   for (genvar i = 0; i < LANES; i++) begin : lane
     txe_lane #(
-      .INDEX (i),
-      .GROUP (i % 4)
+      .INDEX      (i),
+      .GROUP      (i % 4),
+      .META_GROUP ((i + 3) % 4)
     ) u_lane (
       .clk          (clk_core),
       .rst          (core_rst),

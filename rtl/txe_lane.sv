@@ -6,8 +6,9 @@ module txe_lane
   import txe_pkg::*;
   import txe_dp_pkg::*;
 #(
-  parameter int INDEX = 0,
-  parameter int GROUP = 0
+  parameter int INDEX      = 0,
+  parameter int GROUP      = 0,
+  parameter int META_GROUP = GROUP
 ) (
   input  logic                  clk,
   input  logic                  rst,
@@ -47,8 +48,8 @@ module txe_lane
   //  Declarations
   // ----------------------------------------------------------------
   logic                     load;
-  logic                     busy;
-  logic                     done;
+  logic                     active;
+  logic                     fresh;
   seg_meta_t                meta;
   logic                     tcp;
   logic                     send;
@@ -116,6 +117,7 @@ module txe_lane
 
   logic                     rotate_fire;
   logic                     merge_fire;
+  logic                     merge_first;
   logic                     take;
 
   // ----------------------------------------------------------------
@@ -124,8 +126,11 @@ module txe_lane
   lane_walk_t  seg_walk;
   seg_meta_t   seg_meta;
 
-  assign seg_ready = !busy;
-  assign load = seg_valid && !busy;
+  // The next segment is taken while this one's last beats are still on
+  // the chain. Only the beat part and its metadata copy hold them then.
+  assign seg_ready = !(walk_active || shape_valid || ctl_valid || fetching || fresh);
+  assign load = seg_valid && seg_ready;
+  assign active = walk_active || fetching || shape_valid || ctl_valid || aligned_valid || out_valid;
   assign seg_walk = seg.info[$bits(lane_walk_t)-1:0];
 
   always_comb begin
@@ -141,7 +146,6 @@ module txe_lane
   end
 
   assign take = turn && out_valid && egress_ready;
-  assign done = take && out_last;
   assign tcp = (meta.kind == SEG_TCP);
   assign send = (meta.kind == SEG_RDMA_SEND);
 
@@ -327,14 +331,15 @@ module txe_lane
 
   txe_clock_gate #(.GROUP(GROUP)) u_state_gate (
     .clk    (clk),
-    .enable (rst | load | busy | token_in),
+    .enable (rst | load | active | token_in),
     .dft    (dft),
     .gclk   (state_clk)
   );
 
   always_ff @(posedge state_clk) begin
     if (rst) begin
-      busy <= 1'b0;
+      fresh <= 1'b0;
+      merge_first <= 1'b1;
       walk_active <= 1'b0;
       token <= (INDEX == 0);
       fetching <= 1'b0;
@@ -349,9 +354,12 @@ module txe_lane
       out_valid <= 1'b0;
     end else begin
       if (load)
-        busy <= 1'b1;
-      else if (done)
-        busy <= 1'b0;
+        fresh <= 1'b1;
+      else if (merge_fire && merge_first)
+        fresh <= 1'b0;
+
+      if (merge_fire)
+        merge_first <= aligned_last;
 
       if (load)
         walk_active <= 1'b1;
@@ -408,7 +416,7 @@ module txe_lane
     end
   end
 
-  // Walk state, qualified by busy
+  // Walk state, qualified by the stage valids
   always_ff @(posedge state_clk) begin
     if (load) begin
       left <= seg.head.bytes;
@@ -595,6 +603,22 @@ module txe_lane
   // ----------------------------------------------------------------
   //  Segment chain
   // ----------------------------------------------------------------
+  seg_meta_t  out_meta;
+  logic       out_meta_clk;
+
+  txe_clock_gate #(.GROUP(META_GROUP)) u_out_meta_gate (
+    .clk    (clk),
+    .enable (merge_fire & merge_first),
+    .dft    (dft),
+    .gclk   (out_meta_clk)
+  );
+
+  always_ff @(posedge out_meta_clk) begin
+    out_meta <= meta;
+    if (send)
+      out_meta.addr <= '0;
+  end
+
   chain_t own;
 
   always_comb begin
@@ -602,9 +626,7 @@ module txe_lane
     own.last = out_last;
     own.count = out_count;
     own.data = out_data;
-    own.meta = meta;
-    if (send)
-      own.meta.addr = '0;
+    own.meta = out_meta;
   end
 
   assign chain_out = turn ? own : chain_in;

@@ -1,0 +1,173 @@
+.. ------------------------------------------------------------------
+..  egress_lanes.rst   Two lanes at one egress beat a cycle
+.. ------------------------------------------------------------------
+
+======================================
+Two lanes at one egress beat a cycle
+======================================
+
+With two lanes the workload run gave 800 egress beats in 1,000 cycles of
+back-to-back 256-byte segments, against the specification's goal of 1,000.
+Each lane spent 10 cycles on a 4-beat segment and took the next one only
+after its last beat had left. The lane now takes its next segment as soon as
+the current one's last beat has been rotated, which brings a 4-beat segment
+down to 8 cycles a lane and the workload to 1,000.
+
+1 Trace
+=======
+
+The workload run was traced in the four-state simulator with a probe bound
+into the testbench from the build folder, which prints lane 0's stage valids,
+FIFO reads and token, the HDR response and the egress take on every core
+cycle. The following table gives one 4-beat segment of lane 0 on the frozen
+RTL, dispatched in core cycle 297. The segment dispatched in cycle 307 starts
+with the header image and has the same timing, with its HDR response in
+cycle 309.
+
+=====  ==========  =====================================================
+Cycle  Run cycle   Step
+=====  ==========  =====================================================
+0      297         dispatch, taken because busy fell with the last take
+1      298         first FIFO read (token held since 296), beat 0 walked
+2      299         FIFO macro access, second read
+3      300         read data registered in the wrapper, lands at the end
+4      301         beat 0 rotated by the 32- to 4-byte shifts
+5      302         beat 0 merged (2- and 1-byte shifts, marker bytes)
+6 - 9  303 - 306   beats 0 to 3 on the chain, taken by the egress
+=====  ==========  =====================================================
+
+One cycle goes to the dispatch, three to the FIFO read and its latency, one
+to the rotation, one to the marker merge and four to the hand-over of the
+beats. The HDR read is requested with the dispatch and lands in cycle 2,
+inside the FIFO latency, and the read token is already at the lane, so
+neither adds a cycle. The lane's front stages are idle from cycle 8, and the
+six set-up cycles were spent while no beat of the lane was on the chain::
+
+    T 305|... L0 ld=0 bsy=1 tok=0 fch=0 ... wa=0 sv=0 cv=0 rf=0 av=1 mf=1 ov=1 tk=1
+    T 306|... L0 ld=0 bsy=1 tok=1 fch=0 ... wa=0 sv=0 cv=0 rf=0 av=0 mf=0 ov=1 tk=1 lst=1
+    T 307|... L0 ld=1 bsy=0 tok=1 fch=0 ... wa=0 sv=0 cv=0 rf=0 av=0 mf=0 ov=0 tk=0
+
+2 Change
+========
+
+The lane is split into a set-up part (walk, shape, control stage, FIFO reads
+and the beat queue) and a beat part (aligned and output registers).
+``seg_ready`` is high when the set-up part is free, that is when no beat is
+waiting to be walked, shaped or rotated, the read token has been passed on
+for the segment, and its first beat has been merged. The chain takes its
+metadata from a new copy in the beat part, loaded from the set-up part's
+descriptor when a segment's first beat is merged, so a segment taken behind
+it cannot change the metadata of beats still on the chain. The busy flag is
+gone, and the state gate now opens on the OR of the stage valids. The copy's
+clock gate is placed in the scan group before the lane's own (group 3 for
+lane 0 and group 0 for lane 1), because in the lane's group it widened the
+spread of the groups' flops to 4.9 %, close to the 5 % limit. No port of
+``txe`` changed, and no new gate enable depends on a port.
+
+The traced lane now takes segments in cycles 299, 307 and 315, eight cycles
+apart, with the next dispatch in the cycle after the last rotation::
+
+    T 307|... L0 ld=1 sr=1 fr=0 tok=0 fch=0 ... wa=0 sv=0 cv=0 rf=0 av=1 mf=1 ov=1 tk=1
+
+The message model's lanes hold two segments in the same way, and a new
+broken variant (BUG 5) lets a lane take a segment before the current one has
+read its payload.
+
+3 Figures
+=========
+
+The following table compares the frozen RTL with the change. Bench figures
+are from the sign-off bench run (``signoff run signoff/txe.toml --only
+bench``), which builds the testbench in Verilator. Synthesis is ``make synth``
+on cores 8 and 9, the frozen RTL through ``SOURCES`` with its own lane file.
+
+===================================  ===============  ===============
+Figure                               Frozen RTL       Change
+===================================  ===============  ===============
+egress_beats_per_kcycle              800              1,000
+lane_cycles_per_segment              6.99             6.00
+retransmit_latency_cycles            9                9
+bench runs passing, sign-off bench   12 of 12         11 of 12
+bench runs passing, four-state       12 of 12         12 of 12
+mutants, full draw                   26 of 30         26 of 30
+mutants, control draw                18 of 20         18 of 20
+synthesized cells                    73,161           73,680
+flops                                22,170           22,462
+cell and macro area (um2)            34,083.5         34,171.7
+scan group flop spread               4.1 %            1.7 %
+layout estimate slack (ps)           +17.1            +5.0
+message model states                 5,582,062        6,390,077
+===================================  ===============  ===============
+
+The cell count rises by 519 (0.71 %) and the area by 0.26 %. The flops rise
+by 146 a lane, 145 of them the metadata copy. The group spread is the
+difference between the largest and smallest group over their mean, counted
+from the synthesized register record. The size figure of 72,457 cells in the
+sign-off record of layout run 16 is counted by sign-off, and ``make synth``
+gives 73,161 for the same RTL here. At the frozen outline the added area
+moves the starting utilization from about 63.0 % to about 63.2 %, estimated
+from the synthesized area and not placed. The estimate's worst path is the
+scheduler's queue head to ``lane_seg`` in both runs, logic that the change
+does not touch, and its slack moved between +5.0 and +17.1 ps across the
+three syntheses made here.
+
+The frozen RTL's mutant scores are those of the layout run 16 sign-off. The
+change's scores come from a copy of the project whose run list leaves out
+fabric_reset (section 5), so they are a lower bound for the full list once
+that run passes. The frozen RTL's model count is the one recorded in
+Rosefish-TXE Protocol Models, section 1, and the change's is from ``make
+model``, which passes both models. ``make -C model model-bad`` fails every
+variant, BUG 5 included (a lane reads a FIFO beat of another segment).
+
+4 Review cases
+==============
+
+The probe for the cases of the design review (Rosefish-TXE Design Review,
+section 3) counts, in every bench run, loads of a 64-byte segment behind
+another in the beat part, markers at the first byte of a segment, cut by its
+end or begun before it, segments that end inside a fragment, loads where the
+retransmit flag changes with beats on the chain, header beats taken while a
+segment beat waits, cycles with ``seg_tready`` low while a lane holds two
+segments, and core resets while a lane holds two segments. It was run in the
+four-state simulator at seed 1 and is not part of the repository.
+
+5 Open items
+============
+
+The fabric_reset run fails in the sign-off bench::
+
+    BENCH FAIL at 1145.820 ns, core cycle 1690, test fabric_reset seed 1:
+    testbench: no descriptor was waiting across the fabric reset
+
+This is the testbench's own check that its stimulus reached the intended
+state, and the design behaves as specified. An RDMA train began on the port
+in cycle 608, the intake stalled in cycle 620 with 7 of its words still to
+come, and the feeder stops offering while more than 6 words are queued. When
+CTRL.enable fell after the reset, the only words waiting were the rest of
+that train, which the intake takes while enable is low, so no whole
+descriptor waited. The run passes in the four-state simulator, and with
+seeds 2 to 8 in a Verilator build of the testbench. It stays in as a failing
+run. With it failing, sign-off's mutant check stops before drawing (no run
+may fail with no mutant on), so the mutant scores above are not a sign-off
+result.
+
+The workload reaches 1,000 exactly, the most the egress can carry, so a
+single lost cycle in the 1,000-cycle window fails the bound. The testbench
+still checks the bound as 500 for two lanes. The 64-byte phase gives a
+segment every 3 cycles, because a 1-beat segment's first beat is merged in
+its cycle 5 and the lane is free only in cycle 6. ``seg_tready`` low for one cycle at
+every beat is not driven by any run. Placement, timing after placement,
+equivalence, coverage and gate-level simulation were not run for the
+change. In the frozen RTL, and unchanged here, ``seg_tready`` reaches the
+enable of the egress's output clock gate through its load terms. The change
+adds no such path.
+
+6 Decision
+==========
+
+The change meets the egress goal, the retransmit latency, the cell budget
+and the mutant scores (as a lower bound) and keeps the model free of
+errors. It does not meet the rule that all 12 bench runs pass, because of
+the fabric_reset stimulus above. The change is kept, to be taken once the
+fabric_reset stimulus is made to leave a whole descriptor waiting and the
+sign-off bench and mutant checks pass on it.
