@@ -569,4 +569,6 @@ retransmit_latency_cycles    <= 11     worst case over retransmits interleaved
 While the egress keeps up, a lane takes a 4-beat segment every 8 cycles, and
 the egress sends one beat a cycle at most. Two lanes thus fill every egress
 cycle with 4-beat segments, and the egress bound is 1,000 beats with two or
-more lanes.
+more lanes. The bound is the most that the egress can carry, so a beat
+must leave in every cycle of the window, and two lanes have no cycle to
+spare.

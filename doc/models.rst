@@ -26,11 +26,12 @@ shared 15-core machine while other jobs were running.
 ============== ========= ========== ========
 Model          Verdict   States     Time
 ============== ========= ========== ========
-txe_messages   no error  5,582,062  87 s
-txe_rmw        no error  1,294,290  54 s
+txe_messages   no error  6,390,077  108 s
+txe_rmw        no error  1,294,290  50 s
 ============== ========= ========== ========
 
-``make -C model model-bad`` took 94 s for all ten variants.
+``make -C model model-bad`` took 124 s for all eleven variants, builds
+included. Both were run on cores 8 and 9.
 
 2 Message model
 ===============
@@ -47,16 +48,19 @@ jobs in turn. It cuts segments into a short window, issues DMA requests in
 segment order while the FIFO credit covers the whole request, and dispatches
 segments round-robin to the lanes. The responder answers requests in order,
 one beat at a time, and the FIFO is never back-pressured. Lanes read the FIFO
-in dispatch order by passing a read turn, and egress takes whole segments
-from the lanes in dispatch order. The locator keeps a two-entry queue, sends
-one header beat on ID 1 per request and hands a regeneration job to the
-scheduler, which holds two job entries. The requester keeps at most two
-retransmits unfinished.
+in dispatch order by passing a read turn. A lane holds up to two segments. It
+takes the next one once its current segment has read all its payload, while
+that segment's beats may still wait for egress, and the newer segment reads
+only after the older one has finished. Egress takes whole segments from the
+lanes in dispatch order, the older segment of a lane first. The locator keeps
+a two-entry queue, sends one header beat on ID 1 per request and hands a
+regeneration job to the scheduler, which holds two job entries. The requester
+keeps at most two retransmits unfinished.
 
 A message that arrives where its receiver has no room or is in the wrong
 state stops the model with an error. This covers a regeneration job with no
 free job entry, a payload beat into a full FIFO, a DMA request the responder
-cannot track and a segment dispatched to a busy lane.
+cannot track and a segment dispatched to a lane that is not free.
 
 The checks are listed in the following table.
 
@@ -80,7 +84,8 @@ deadlock         a state with no enabled rule is an error unless all work
 The covers show that the run reaches a full FIFO while a retransmit waits,
 a jumbo segment waiting for credit, both regeneration job entries in use, a
 regeneration job waiting behind fetched segments, a header beat between two
-beats of a segment and a retransmit of the jumbo segment.
+beats of a segment, a retransmit of the jumbo segment and a lane reading its
+next segment while the current one waits for egress.
 
 2.2 Size
 --------
@@ -91,6 +96,7 @@ The model is scaled down as shown in the following table.
 Item                  Model      Engine
 ===================== ========== ===========================================
 lanes                 2          LANES, 2 to 5
+segments in a lane    2          2
 FIFO credit           4 beats    64 beats
 DMA request cap       2 beats    32 beats
 scheduler window      2 segments not specified
@@ -110,10 +116,14 @@ left, from any of its segments to its end, and each may be an error.
 
 Segments are counted in payload beats. Bytes, record markers, header bytes,
 metadata, chunk lists beyond one Write segment and the FRAG lookup are not
-modeled. Whether a request is an error is chosen by the requester. Timing is
-not modeled, so the 11-cycle header bound and ``seg_tready`` appear only as
-free interleaving. Resets, configuration, status counters and dropped beats
-are not modeled.
+modeled. A model lane is free once its segment has read all its payload,
+while the RTL also waits for the last beat's rotation and the first beat's
+merge (Design Specification, section 1.2). The model's rule is the weaker
+one, so it allows every order of messages that the RTL's rule allows. Whether
+a request is an error is chosen by the requester. Timing is not modeled, so
+the 11-cycle header bound and ``seg_tready`` appear only as free
+interleaving. Resets, configuration, status counters and dropped beats are
+not modeled.
 
 3 Pipeline model
 ================
@@ -230,11 +240,13 @@ IS 5.3     Taking TCP and RDMA jobs in turn does not wait for an empty
 UI 3.7     The scheduler holds one regeneration job entry for each
            retransmit the requester may keep unfinished, two in all, and
            takes ``lj`` without waiting.
-UI 3.9     Egress takes whole segments from the lanes in dispatch order,
+UI 3.12    Egress takes whole segments from the lanes in dispatch order,
            never from whichever lane is ready first.
-UI 3       Lanes read the FIFO in dispatch order by passing a read turn. A
-           segment without payload passes the turn without reading, and a
-           lane is free again only when its segment has left egress.
+UI 3.11    Lanes read the FIFO in dispatch order by passing a read turn. A
+           segment without payload passes the turn without reading. A lane
+           takes its next segment only once its current one has read all
+           its payload, so it holds two segments at most and reads for one
+           segment at a time.
 UI 3.2     The locator's CTX word includes every write that entered the
            pipeline before the request for mss, fexp and kind, which only
            set-up and indirect writes change. next_seq and slot may be stale
@@ -303,6 +315,12 @@ messages BUG 4  Egress takes any ready lane.   Back-to-back TCP and RDMA
                 A segment leaves out of        replies with slow DMA, with
                 segment order.                 the order of Writes, Send and
                                                TCP segments checked.
+messages BUG 5  A lane takes its next segment  Back-to-back segments with
+                before the current one has     slow DMA responses, so that a
+                read its payload, and the      lane still waits for payload
+                newer one reads at once. A     when its next segment comes,
+                lane reads a FIFO beat of      with the payload checked byte
+                another segment.               for byte.
 rmw BUG 1       A write-back is not forwarded  Fragment starts of one
                 to the next write of its row.  connection in consecutive
                 A FRAG write is lost.          cycles, then a retransmit of

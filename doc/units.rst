@@ -173,36 +173,90 @@ pulses in the core domain, counted by ``txe_config``.
 -------------------------------------
 
 The scheduler dispatches segments to the lanes in turn, from lane 0 after a
-reset, on one ``lane_seg`` word with a ``lane_valid`` for each lane. A lane
-holds ``seg_ready`` high while its set-up part is free (Design
-Specification, section 1.2), which is once the last beat of its previous
-segment has been rotated, the first beat of that segment has been merged and
-the read token has been passed on. ``seg_ready`` is formed from the lane's
-own registers. A lane can therefore take a segment while the beats of its
-previous segment are still on the chain.
+reset and from lane i to lane (i + 1) mod LANES, on one ``lane_seg`` word
+with a ``lane_valid`` for each lane. A lane holds ``seg_ready`` high while
+its set-up part is free (Design Specification, section 1.2). ``seg_ready`` is
+formed from the lane's own registers. A lane can therefore take a segment
+while the beats of its previous segment are still on the chain, and it holds
+two segments at most.
 
-A segment that starts with the header image has its HDR read requested in
-the cycle of its transfer, with the lane's index as the id. The read data
-arrives before the lane is free again, so a lane never has more than one
-HDR read outstanding.
+The fields of ``lane_seg`` are given in the following table.
 
-The lanes read the payload FIFO in dispatch order. A read token starts at
-lane 0 after a reset and passes to the next lane with the last read of a
-segment, or at once for a segment without payload. A lane reads only while
-it holds the token and the FIFO has a beat, and the read data lands two
-cycles after the read.
+=========== ================================================================
+Field       Meaning
+=========== ================================================================
+head        kind, rtx, last, conn, tag, bytes and addr of the segment, as in
+            ``seg_tuser`` (Interface Specification, section 5.2), except
+            that a Send's addr holds the xid in bits 31:0 and the credit in
+            bits 47:32
+entry       the segment starts with an entry beat, which holds the header
+            image in bytes 32 to 63, or for a Send the RPC-RDMA header in
+            bytes 0 to 27 and the image in bytes 28 to 59
+fetch       the entry beat's image is read from HDR (every entry beat except
+            that of an RDMA_NOMSG Send)
+start       byte of the lane's data stream at which the segment's first
+            non-marker byte lies: 32 plus its record offset where the entry
+            beat holds the header image, otherwise 0
+beats       FIFO beats to read, ceil(payload bytes / 64)
+info        TCP: the four fields below. RDMA Write: rkey in bits 31:0.
+            Send: the RDMA_NOMSG flag in bit 0.
+marker      TCP: offset of the first marker that starts in the segment, or
+            16,383 where none does
+fexp        TCP: fragment size exponent
+gap         TCP: signed offset in the segment of the first byte of the first
+            marker that touches it, -3 to -1 where the segment starts inside
+            a marker begun in the segment before
+mark_rem    TCP: record bytes from the start of that marker's fragment to the
+            record's end, so the marker is {mark_rem <= F, min(F, mark_rem)}
+=========== ================================================================
+
+A segment whose ``fetch`` is set has its HDR read requested in the cycle of
+its transfer, with the lane's index as the id. The transfer waits for a
+cycle in which the intake's header write leaves the port free (Design
+Specification, section 2). The response comes two cycles after the request,
+before the lane is free again, so a lane never has more than one HDR read
+outstanding.
+
+The lanes read the payload FIFO in dispatch order. A read token is at lane 0
+after a reset and passes to the next lane with the last read of a segment. A
+segment without payload passes it in the first cycle after its transfer in
+which the lane holds it. A lane reads while it holds the token, its segment
+has beats left to read, the FIFO has a beat, and its four-entry beat queue
+has room for the beat beside the entry beat and the reads in flight. The
+read data lands two cycles after the read. A beat is rotated once the queue
+entries that hold its payload bytes have landed, so a beat of header image
+or marker bytes alone waits for no read.
 
 3.12 Segment chain to the egress (chain)
 ----------------------------------------
 
 The lanes' output registers are chained from lane 0 to the egress. Each
 lane passes its own beat while its ``turn`` bit is set and the beat from the
-lane before it otherwise. The egress sets one ``turn`` bit at a time, in
-dispatch order, and moves it on when it takes a beat with last set. A beat
-is taken in a cycle in which its lane has the turn and a valid beat and the
-egress's registered ``ready`` is high.
+lane before it otherwise. The chain has no register between lanes: each lane
+adds one 2:1 mux, and the beat is registered at the egress (Design
+Specification, section 9.4). The egress sets one ``turn`` bit at a time, at
+lane 0 after a reset, and moves it from lane i to lane (i + 1) mod LANES when
+it takes a beat with last set, which follows the dispatch order. A beat is
+taken in a cycle in which its lane has the turn and a valid beat and the
+egress's registered ``ready`` is high. A header beat on ID 1 does not come
+from the chain and never moves the turn.
 
-Every beat of a segment carries that segment's metadata, which the beat part
-of the lane copies when it merges the segment's first beat. A segment that
-the lane takes behind it does not change the metadata of beats still on the
-chain.
+The egress has an output register at the ports and one skid register, and
+its ``ready`` is low while the skid register holds a beat. A beat taken in a
+cycle in which the output register cannot take it, because the register is
+full and ``seg_tready`` is low or because a header beat is loaded, goes into
+the skid register. The output register takes a waiting header beat first,
+then the skid register, then the chain, so a header beat can fall between
+two beats of a segment (Interface Specification, section 5.3).
+
+Every beat of a segment carries that segment's metadata, the fields of
+``seg_tuser`` that vary (145 bits), from a copy in the lane's beat part. The
+copy is loaded on the clock edge at which the segment's first beat is
+written into the output register, which is no earlier than the edge on
+which the last beat of the lane's previous segment is taken. A segment that the lane takes behind
+it therefore does not change the metadata of beats still on the chain.
+
+A core reset clears the valid bits of every lane stage and of the egress,
+and the intake's HDR read pipeline, so the segments that a lane holds are
+dropped. What the ports show is given in Interface Specification, section
+10.2.

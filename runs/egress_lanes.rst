@@ -56,13 +56,14 @@ and the beat queue) and a beat part (aligned and output registers).
 waiting to be walked, shaped or rotated, the read token has been passed on
 for the segment, and its first beat has been merged. The chain takes its
 metadata from a new copy in the beat part, loaded from the set-up part's
-descriptor when a segment's first beat is merged, so a segment taken behind
-it cannot change the metadata of beats still on the chain. The busy flag is
-gone, and the state gate now opens on the OR of the stage valids. The copy's
-clock gate is placed in the scan group before the lane's own (group 3 for
-lane 0 and group 0 for lane 1), because in the lane's group it widened the
-spread of the groups' flops to 4.9 %, close to the 5 % limit. No port of
-``txe`` changed, and no new gate enable depends on a port.
+descriptor on the edge at which a segment's first beat enters the output
+register, so a segment taken behind it cannot change the metadata of beats
+still on the chain. The busy flag is gone, and the state gate now opens on
+the OR of the stage valids. The copy's clock gate is placed in the scan group
+before the lane's own (group 3 for lane 0 and group 0 for lane 1), because in
+the lane's group it widened the spread of the groups' flops to 4.9 %, close
+to the 5 % limit. No port of ``txe`` changed, and no new gate enable depends
+on a port.
 
 The traced lane now takes segments in cycles 299, 307 and 315, eight cycles
 apart, with the next dispatch in the cycle after the last rotation::
@@ -114,10 +115,11 @@ three syntheses made here.
 The frozen RTL's mutant scores are those of the layout run 16 sign-off. The
 change's scores come from a copy of the project whose run list leaves out
 fabric_reset (section 5), so they are a lower bound for the full list once
-that run passes. The frozen RTL's model count is the one recorded in
-Rosefish-TXE Protocol Models, section 1, and the change's is from ``make
-model``, which passes both models. ``make -C model model-bad`` fails every
-variant, BUG 5 included (a lane reads a FIFO beat of another segment).
+that run passes. The frozen RTL's model count is that of the message model
+before the change, and the change's is from ``make model``, which passes
+both models and whose run is now recorded in Rosefish-TXE Protocol Models,
+section 1. ``make -C model model-bad`` fails every variant, BUG 5 included
+(a lane reads a FIFO beat of another segment).
 
 4 Review cases
 ==============
@@ -126,10 +128,54 @@ The probe for the cases of the design review (Rosefish-TXE Design Review,
 section 3) counts, in every bench run, loads of a 64-byte segment behind
 another in the beat part, markers at the first byte of a segment, cut by its
 end or begun before it, segments that end inside a fragment, loads where the
-retransmit flag changes with beats on the chain, header beats taken while a
-segment beat waits, cycles with ``seg_tready`` low while a lane holds two
-segments, and core resets while a lane holds two segments. It was run in the
-four-state simulator at seed 1 and is not part of the repository.
+retransmit flag changes with beats on the chain, and header beats taken
+while a segment beat waits. It was run in the four-state simulator at seed 1
+and is not part of the repository.
+
+It also counted cycles with ``seg_tready`` low and resets while the set-up
+part was busy and a beat was in the beat part, which can be a single
+segment. A second probe counts a lane as holding two segments from the load
+of the second until the last beat of the first is taken, and it gave the
+counts of LO-5 and LO-6. It also measured the cycles from each load to the
+next ``seg_ready``, as in these lines of the stress run::
+
+    HOLD A payload N=1 reads=1 entry=0 hold=6 rot=4 merge=5 : 454
+    HOLD A payload N=4 reads=4 entry=0 hold=8 rot=7 merge=5 : 6
+    HOLD B nopayload kind=2 N=1 entry=1 fetch=0 token_late=0 hold=5 rot=3 merge=4 : 11
+    OVERLAP resets=1 reset_two=0 reset_active=0 ready_low=5659 ready_low_two=606 forced_low=0 two_cycles=1551
+
+The following table gives what the second probe found over the twelve runs
+at seed 1.
+
+=====================================  ===========================================
+Case                                   Runs
+=====================================  ===========================================
+``seg_tready`` low with a beat         stress 5,659 (606), stress ``+long_latency``
+waiting (with a lane holding two)      2,144 (265), rtx 1,849 (0), others 0
+core resets with a lane holding two    none. core_reset and both_reset reset 3
+                                       times each while a lane is busy.
+set-up time with the payload in the    max(N + 4, 6) cycles for all 6,760 such
+FIFO, the token held and the egress    segments, N from 1 to 64
+keeping up
+set-up time without a FIFO beat,       5 cycles for all 392 such segments
+token held
+=====================================  ===========================================
+
+The other 5,893 segments waited for the token, for FIFO data or for the
+egress. With the second probe holding ``seg_tready`` low for one cycle in
+front of every beat, all twelve runs passed the bench's checks, and the
+workload gave 500 beats in its window. Across seeds 2 to 8 of core_reset and
+both_reset, only both_reset at seed 3 reset while a lane held two segments,
+and it passed. These are probe runs from the build folder, not bench runs.
+
+The runs do see the hazards of these cases. A copy of the lane that puts the
+set-up part's metadata on the chain, as before the change, fails workload,
+tcp and stress with a wrong ``seg_tuser``. A copy that reads the FIFO
+without checking its beat queue's room passes tcp with ``seg_tready`` high,
+and fails it with the low cycle in front of every beat::
+
+    BENCH FAIL at 204.078 ns, core cycle 301, test tcp seed 1: seg_tdata
+    byte 0 of beat 5 is 06, expected fb, in segment kind 0 rtx 0 last 1 ...
 
 5 Open items
 ============
@@ -155,8 +201,9 @@ The workload reaches 1,000 exactly, the most the egress can carry, so a
 single lost cycle in the 1,000-cycle window fails the bound. The testbench
 still checks the bound as 500 for two lanes. The 64-byte phase gives a
 segment every 3 cycles, because a 1-beat segment's first beat is merged in
-its cycle 5 and the lane is free only in cycle 6. ``seg_tready`` low for one cycle at
-every beat is not driven by any run. Placement, timing after placement,
+its cycle 5 and the lane is free only in cycle 6. No bench run drives
+``seg_tready`` low for one cycle at every beat, or a core reset while a lane
+holds two segments (section 4). Placement, timing after placement,
 equivalence, coverage and gate-level simulation were not run for the
 change. In the frozen RTL, and unchanged here, ``seg_tready`` reaches the
 enable of the egress's output clock gate through its load terms. The change
