@@ -36,10 +36,12 @@ descriptor source       presents descriptor trains, with random gaps where a
 retransmit requester    presents requests, never more than two unfinished
 DMA responder           answers each request in order after a set latency,
                         with optional gaps, and sends stray beats on demand;
-                        in the workload it fails the run when a response
+                        in the workload it holds dma_ready low while it owes
+                        more than 48 beats, and fails the run when a response
                         starts more than 48 cycles after its request
-segment sink            takes segment beats with seg_tready held high or
-                        random
+segment sink            takes segment beats with seg_tready held high,
+                        random, or low in the first cycle that each beat is
+                        offered
 AHB-Lite master         single and pipelined transfers, with the slave's own
                         ready as the bus ready
 host traffic source     allocates tags, keeps TCP connections within eight
@@ -155,11 +157,16 @@ cut is not seen. The rtx_mixed run measures that margin.
 
 In the workload the DMA responder must start every response within the round
 trip of section 4.2, 48 cycles from its request's transfer, or the run fails.
-The engine issues up to 64 beats of requests in a burst, which the payload
-stream returns one beat a cycle, so the responder answers 14 cycles after each
-request and a burst's last response still starts within 48 cycles. With 15
-cycles (``+dma_latency=15``) one response starts after 49 cycles and the run
-fails. The other runs keep their own latencies (see 2 Runs).
+The engine asks for up to the 64 beats of its FIFO, at the start of a burst
+two beats a cycle, while the payload stream returns one beat a cycle. With
+``dma_ready`` held high the responses then queue on the stream, and in hand
+runs with the round-trip check off some started 54 cycles after their
+request at every responder latency tried (6, 10 and 14 cycles). The responder
+therefore answers 14 cycles after each request and holds ``dma_ready`` low
+while it owes more than 48 beats (``+response_queue``), so that every request
+it takes can start within the round trip. With a limit of 49 beats one
+response starts after 49 cycles and the run fails. The other runs keep their
+own latencies and ``dma_ready`` patterns (see 2 Runs).
 
 The specification bounds a configuration write at 40 core cycles but states
 no bound for the copy after a reset. The bench allows 80 core cycles after a
@@ -181,23 +188,27 @@ reply with no data on connection 24, whose only job is its Send. A retransmit
 of 600 bytes of a reply on quiet connection 14 is transferred at a set cycle,
 counted from the transfer of the first reply's last descriptor word.
 
-The cycles of job A's end were read off the RTL with a probe of the
-scheduler. They are given in the following table, with the port events that
-the run checks in a trial without a request before each sweep. A trial whose
-port events differ fails the run, since the windows would then no longer lie
-around the boundary.
+The cycles of job A's end were read off the RTL with the probe of the
+Rosefish-TXE Testbench, section 6, on the rtx run at seed 1 in the four-state
+simulator. They were read again once the lanes took their next segment while
+the current one's beats leave, which brought job A's take 14 cycles earlier
+and the dispatch of its last segment 32 to 34 cycles earlier. They are given
+in the following table, with the port events that the run checks in a trial
+without a request before each sweep. A trial whose port events differ fails
+the run, since the windows would then no longer lie around the boundary. The
+old cycles failed it in this way on the changed RTL.
 
 ============================================ ======= ======
 Event (cycles from the last descriptor word) TCP A   Send A
 ============================================ ======= ======
-scheduler takes job A                        126     126
-scheduler cuts A's last segment              145     131
-scheduler takes job B                        146     132
-A's last segment is dispatched to a lane     223     209
-A's last DMA request transferred (port)      152     --
-first beat of A's last segment (port)        230     215
-first beat of B (port)                       236     220
-first beat of C (port)                       381     361
+scheduler takes job A                        112     112
+scheduler cuts A's last segment              127     115
+scheduler takes job B                        128     116
+A's last segment is dispatched to a lane     189     177
+A's last DMA request transferred (port)      135     --
+first beat of A's last segment (port)        196     184
+first beat of B (port)                       200     188
+first beat of C (port)                       361     345
 ============================================ ======= ======
 
 For each kind of job A, the request is transferred at every cycle from 4
@@ -214,15 +225,64 @@ cycle that the header beat is offered, 76 trials in all. A trial checks that
   after the request goes first,
 - it leaves ahead of B where the request came 40 cycles before B was taken.
 
-The last two rules are the bench's own. The specification gives no time from
-a request to its regeneration job being ready (see 5 Open points).
+The last two rules follow from section 6.4, which gives at most 40 cycles
+from a request to its regeneration job being ready, and from the cycles in
+the table (see 5 Open points).
 
-1.5 Bad cases
+1.5 Lanes holding two segments
+------------------------------
+
+A lane takes its next segment while the last beats of its current one are
+still on the chain to the egress, so it can hold two segments. No port shows
+this, so two cases drive the ports into that state, and the bench checks
+what follows at the ports against the reference model.
+
+At the end of the tcp run, 64 replies of 200 to 1,500 bytes are sent in turn
+on connections of mss 64, 128, 256 and 536, which cut them into back-to-back
+segments of 1, 2, 4 and 9 beats. The segment sink holds ``seg_tready`` low in
+the first cycle that each beat is offered, so the egress takes a beat every
+other cycle and the lanes run ahead of it. Every beat is checked as in 1.3.
+The run also fails where a beat leaves without a low cycle in front of it, or
+where fewer than 600 beats leave in this way.
+
+The core_reset run ends with a fourth core reset in traffic. Replies of 400
+to 1,200 bytes alternate on connections of mss 64 and 256 with the same
+pacing of ``seg_tready``. Once 40 beats have left so and the first beat of a
+4-beat segment has left, ``seg_tready`` is held low. The lane sending that
+segment keeps its last beat on the chain and takes its next segment behind
+it. ``core_rst_n`` falls 60 cycles later for 20 ns, with a set-up, an error
+retransmit and stray payload beats presented as in the other resets. The run
+fails where the reset does not fall inside that packet. The checks are those
+of every core reset in the run (section 10.2): readies and valids low while
+it is held, nothing presented taken before it ends, the stray beats dropped
+and counted, the quiet connection's context word unchanged, and the cut
+packet never completed, since a later beat of it matches no job of the model.
+Both connections are then set up again and carry eight replies and two
+retransmits with ``seg_tready`` high, and the status counters are compared at
+the end of the run.
+
+The probe of the Rosefish-TXE Testbench, section 6, counted the lane states
+in the following table at seed 1, in hand runs of both simulators. The
+sign-off bench does not count them.
+
+=================================================== =========== =========
+Count                                               Four-state  Verilator
+=================================================== =========== =========
+tcp: paced cycles                                   2,287       2,287
+tcp: paced cycles with lane 0 holding two           472         472
+tcp: paced cycles with lane 1 holding two           475         475
+tcp: paced cycles with both lanes holding two       193         193
+core_reset: segments held by lanes 0 and 1 at the   2 and 2     2 and 1
+fourth reset in traffic
+=================================================== =========== =========
+
+1.6 Bad cases
 -------------
 
 Each check added for the cases above was seen to fail once on a bad input,
 made in a copy of the RTL or of the bench outside the repository. The cases
-are listed in the following table.
+are listed in the following table. The first five rows were made before the
+lane change and the others on the changed RTL, in the four-state simulator.
 
 ============================= ============================================= ===========
 Check                         Bad input                                     Run failed
@@ -234,11 +294,35 @@ range ahead of job C          scheduler takes a regeneration job only when  rtx
 range ahead of B, 40 cycles   bench's lead set to 30 cycles                 rtx
 header beat within 11 cycles, ``seg_tready`` held low four cycles under the rtx
 12 with the low cycle         header beat
-probed port events            bench's cycle for job C's first beat set to 0 rtx
-DMA round trip of 48 cycles   ``+dma_latency=15``                           workload
 macros kept through a scan    CTX wrapper writes in shift                   ahb,
 load                                                                        both_reset
+probed port events            bench's cycle for job C's first beat set to 0 rtx
+egress bound of 1,000         lane and top from before the lane change      workload
+                              (800 beats)
+no egress bound below two     bench takes LANES as 1                        workload
+lanes
+DMA round trip of 48 cycles   ``+response_queue=49``                        workload
+no descriptor started while   intake takes descriptors with CTRL.enable 0   fabric_reset
+CTRL.enable is 0
+one low cycle in front of     bench leaves ``seg_tready`` high in the low   tcp
+every paced beat              cycle
+600 paced beats or more       8 paced replies instead of 64                 tcp
+beats with ``seg_tready``     lane reads the FIFO without the room check of tcp (stalls
+low in front of each          its beat queue                                in the paced
+                                                                            phase)
+reset inside a four-beat      bench leaves ``seg_tready`` high in the 60    core_reset
+packet                        cycles before the reset
+traffic after a reset with a  lane keeps ``fresh`` through a reset          core_reset
+lane holding two              (stalls), or keeps ``merge_first`` through a  with only
+                              reset (wrong ``seg_tuser``)                   the fourth
+                                                                            reset
 ============================= ============================================= ===========
+
+The two lane faults of the last row are also caught by the earlier resets of
+core_reset and both_reset, so they were run on a copy of the bench that
+makes only the fourth reset. That copy passes on the unchanged RTL. The lane
+without the room check passes the tcp run without its paced phase, and also
+fails the stress run.
 
 2 Runs
 ======
@@ -261,13 +345,14 @@ are run by hand.
      - Answers
      - Figures
    * - ``+test=workload``
-     - Three phases with seg_tready high and DMA responses 14 cycles after
-       each request, none starting more than 48 cycles after it. 110 TCP
-       replies of four 256-byte segments (mss 256) on eight connections,
-       then 64 replies of eight 64-byte segments (mss 64), then 140 replies
-       of 256-byte segments with retransmits of up to 768 bytes
-       interleaved, two unfinished at most. Fails when a bound of section 12
-       is missed or a response starts late.
+     - Three phases with seg_tready high. DMA responses come 14 cycles
+       after each request, and the responder holds dma_ready low while it
+       owes more than 48 beats, so none starts more than 48 cycles after
+       its request. 110 TCP replies of four 256-byte segments (mss 256) on
+       eight connections, then 64 replies of eight 64-byte segments (mss
+       64), then 140 replies of 256-byte segments with retransmits of up to
+       768 bytes interleaved, two unfinished at most. Fails when a bound of
+       section 12 is missed or a response starts late.
      - DR-1, DR-2, DR-3, DR-4, DR-12
      - ``egress_beats_per_kcycle``, ``lane_cycles_per_segment``,
        ``retransmit_latency_cycles``, ``heavy_start_ns``,
@@ -276,8 +361,11 @@ are run by hand.
      - About 130 TCP replies on eight connections with mss 64, 536, 1,460,
        4,096, 9,000 and 16,383, fexp 8 to 18, payloads of 0 bytes to 60 KB,
        one of 1,048,575 bytes, one connection starting just before the
-       sequence wrap, connection 511. Context words read at the end.
-     - DR-2 (segments above the FIFO credit)
+       sequence wrap, connection 511. Then 64 replies in turn on
+       connections of mss 64, 128, 256 and 536 with seg_tready low in the
+       first cycle that each beat is offered (1.5). Context words read at
+       the end.
+     - DR-2 (segments above the FIFO credit), LO-5
      - --
    * - ``+test=rdma +seed=1``
      - 160 replies: RDMA_MSG and RDMA_NOMSG on six RDMA connections (mss 64
@@ -381,15 +469,19 @@ are run by hand.
        taken. They are taken in the first cycle the engine allows after it,
        and the stray beats are dropped and counted. A CTX_CMD read is cut by
        one reset, a CTX_CMD write inside another gets ERROR, and a context
-       read starts in the first fabric cycle after each.
-     - DR-5, DR-8, R2-2, R2-6
+       read starts in the first fabric cycle after each. A fourth reset
+       cuts a packet while a lane holds two segments (1.5), followed by
+       set-ups, replies and retransmits on the cut connections.
+     - DR-5, DR-8, R2-2, R2-6, LO-6
      - --
    * - ``+test=fabric_reset +seed=1``
      - Two fabric resets of 20 ns in mid-traffic, while the core keeps
        sending. An AHB write and reads start in the first fabric cycle after
        each, and CTRL and CREDIT read their reset values. No descriptor is
-       started once those values reach the core, and later Sends carry
-       CREDIT 0x20 where it was not written again.
+       started once those values reach the core. A train already started
+       is taken whole, so a set-up of an idle connection is queued once the
+       values have landed, and it must wait until CTRL is written again.
+       Later Sends carry CREDIT 0x20 where it was not written again.
      - DR-8, R2-2
      - --
    * - ``+test=both_reset +seed=1``
@@ -432,10 +524,10 @@ both IDs count towards the first figure.
 Figure                         Bound    Measurement
 ============================== ======== ======================================
 egress_beats_per_kcycle        >= 1000  beats in the 1,000 cycles starting at
-                                        the first beat of the first phase;
-                                        the bound is 250 a lane below four
-                                        lanes (Interface Specification,
-                                        section 12)
+                                        the first beat of the first phase,
+                                        with two or more lanes (Interface
+                                        Specification, section 12). The run
+                                        fails where LANES reads less than 2.
 lane_cycles_per_segment        <= 16    LANES, read over AHB, times the mean
                                         cycles between segment starts in the
                                         second phase
@@ -464,30 +556,46 @@ rtx_boundary_behind_next_job      trials with the request transferred at or befo
 ================================= ==================================================
 
 The runs with this bench give the results in the following table, each from
-the run named in its first column.
+the run named in its first column at seed 1. The values are those of the
+sign-off bench check (``signoff run signoff/txe.toml --only bench``), in
+which all twelve runs passed in 7.4 s, and the four-state simulator gave the
+same with all twelve runs passing.
 
 ================================= ======================================= ========
 Run                               Figure                                  Value
 ================================= ======================================= ========
-``+test=workload``                ``egress_beats_per_kcycle``             800
-``+test=workload``                ``lane_cycles_per_segment``             6.99
+``+test=workload``                ``egress_beats_per_kcycle``             1000
+``+test=workload``                ``lane_cycles_per_segment``             6.00
 ``+test=workload``                ``retransmit_latency_cycles``           9
 ``+test=workload``                ``dma_first_beat_worst_cycles``         48
 ``+test=rtx``                     ``rtx_boundary_header_worst_cycles``    9
-``+test=rtx``                     ``rtx_boundary_regen_worst_cycles``     242
+``+test=rtx``                     ``rtx_boundary_regen_worst_cycles``     238
 ``+test=rtx``                     ``rtx_boundary_behind_next_job``        20
 ================================= ======================================= ========
 
-The previous bench, whose responder answered after 32 cycles, gave the same
-three bounded figures in its workload run, and started one response 56 cycles
-after its request.
+On the lane and top from before the lane change, the same workload gives 800
+beats and 6.99 cycles a segment, and fails its bound (1.6).
 
-3 Surviving mutants
-===================
+3 Coverage and surviving mutants
+================================
 
-With this bench, sign-off's mutant check catches 26 of the 30 mutants drawn
-over all modules and 18 of the 20 drawn in control logic, the same as before.
-The six survivors are listed in the following table.
+The sign-off run of the bench, coverage and mutant checks on the changed RTL
+(``signoff run signoff/txe.toml --only bench,coverage,mutants``) gave the
+scores in the following table. The mutant check runs every bench run with no
+mutant on first and passed. The bench check of that run stopped when the
+shared disk filled during its build, and passed when run again alone (2
+Runs). The mutant scores are the same as before the lane change.
+
+================================ ======================= =========
+Score                            Value                   Bar
+================================ ======================= =========
+line coverage                    99.5 % (1,471 of 1,478) 90 %
+branch coverage                  97.8 % (613 of 627)     90 %
+mutants, all modules             26 of 30                26 of 30
+mutants, control logic           18 of 20                14 of 20
+================================ ======================= =========
+
+The six surviving mutants are listed in the following table.
 
 ======= ============================================================ ==================================================
 Draw    Mutant                                                       Why no run sees it
@@ -497,7 +605,7 @@ all 1   test enable of the intake's CTX read-flag gate stuck at 1    the flag is
 all 9   chip enable of an HDR wrapper stuck at 1                     the macro reads on every idle cycle, but the lanes
                                                                      take HDR data only in the cycle of their own
                                                                      response, which the extra reads do not change
-all 21  drain term of FRAG macro 3's chip enable stuck at 1          extra reads, as for mutant 9; lookups and the write
+all 22  drain term of FRAG macro 3's chip enable stuck at 1          extra reads, as for mutant 9; lookups and the write
                                                                      pipeline use the data on fixed cycles
 all 12  clear condition of the shift-phase counter stuck at 1        changes only the gates that pulse while scan_en is 1
 ctl 90  one gate's phase bit inverted in its test enable             as mutant 12
@@ -505,7 +613,7 @@ ctl 108 shift term of the fset flag gate's functional enable stuck   as mutant 1
         at 1
 ======= ============================================================ ==================================================
 
-Mutants 1, 9 and 21 change clock and macro activity, which no port shows. A
+Mutants 1, 9 and 22 change clock and macro activity, which no port shows. A
 check of the gate enables and chip enables by their names is not open to the
 bench, because sign-off does not let a bench reach inside the design, and it
 runs the mutants on a flattened netlist in which the RTL's instance names are
@@ -546,10 +654,11 @@ The following are not checked by the bench.
   ready.
 - Retransmits on a connection whose replies were lost in a core reset before
   it is set up again. The bench sets every such connection up again.
-- The figures of section 12 at a longer round trip than the workload's 14
-  cycles. A longer latency would start a burst's last responses later than 48
-  cycles after their requests. The other runs keep latencies beyond the round
-  trip on purpose (32 cycles, stress 30 to 120, long_latency 150 to 400) and
+- The figures of section 12 with another DMA responder than the workload's,
+  which answers after 14 cycles and holds ``dma_ready`` low beyond 48 owed
+  beats. Other responders inside the round trip can lose an egress cycle
+  (see 5 Open points). The other runs keep latencies beyond the round trip
+  on purpose (32 cycles, stress 30 to 120, long_latency 150 to 400) and
   print no figure of section 12.
 - Random start states of the design's registers and memories. Sign-off
   runs the bench on netlists from random and all-ones starts.
@@ -568,24 +677,66 @@ The following are not checked by the bench.
   the port events of a trial without a request against them, but a change of
   the design that moved the boundary without moving those events would move
   the windows unseen.
+- Whether a lane holds two segments in the paced phase of tcp and at the
+  fourth reset of core_reset. The ports do not show it, and only the probe
+  counts it (1.5). A change of the lanes' timing could leave either case
+  without a lane holding two, unseen by the sign-off bench. At the fourth
+  reset both lanes held two in the four-state simulator but only lane 0 in
+  Verilator, whose process order differs.
+- A core reset with both lanes holding two and ``seg_tready`` pacing the
+  egress at the moment the reset acts. The bench holds ``seg_tready`` low for
+  60 cycles first, so that no further beat leaves before the reset.
 
 5 Open points
 =============
 
-No run fails on the current design. The following behaviour of the design
-is recorded here because the specification does not decide it.
+No run of the sign-off list fails on the current design. Hand runs of the
+workload with other DMA responders do (below). The following behaviour of the
+design is recorded here because the specification does not decide it or does
+not hold for it.
 
-The specification says that the scheduler takes a regeneration job at its
-next job boundary (sections 6.1 and 6.4) and first at each boundary where it
-is waiting (section 5.3), but gives no time from the request to the job being
-ready. The Rosefish-TXE Design Specification, section 3.2, leaves that time
-out of the retransmit bound. In the rtx run the design sent the range behind
-job B in all 20 trials whose request was transferred at or before the cut of
-job A's last segment, with the first regenerated beat up to 242 cycles after
-the request. A hand run with ``+boundary_early=50`` shows where this starts.
-A request transferred 34 or more cycles before the scheduler takes its next
-job was sent at that boundary, and one transferred 33 cycles before waited
-for one further job. In the cycles of 1.4 these are the requests at 112 and
-113 for a TCP job A, and at 98 and 99 for a Send. The bench therefore checks
-only that the range leaves ahead of the second job after the request, and
-ahead of the first where the request came 40 cycles before it was taken.
+The figures of section 12 hold with ``seg_tready`` high and every payload
+response inside the round trip of section 4.2. With two lanes the engine
+asks for payload faster than the stream returns it, so with ``dma_ready``
+held high no responder can start every response within 48 cycles of its
+request (54 cycles at every latency tried, 1.3). The workload therefore holds
+``dma_ready`` low while the responder owes more than 48 beats. Section 12
+does not say whether ``dma_ready`` may be low, and a responder that holds it
+low sooner can miss the bound while every response stays inside the round
+trip.
+
+A sweep of ``+response_queue`` from 4 to 64 beats in the workload (hand
+runs, four-state simulator, seed 1) gave the results in the following table.
+
+=============== ======================= ========================================
+Limit (beats)   egress_beats_per_kcycle Run
+=============== ======================= ========================================
+4 to 13         448 to 942              fails the bound: fewer beats owed than
+                                        the 14 cycles of latency, so the stream
+                                        idles
+14 to 48        1000                    passes, except at 18 and 34
+18, 34          999                     fails the bound
+49 to 64        --                      fails the round trip of 48 cycles
+=============== ======================= ========================================
+
+At 18 and 34 every response starts within 18 and 34 cycles of its request,
+and Verilator gives the same 999 at 34. The lost beat at 34 is window cycle
+48 (core cycle 304). Lane 0 was free and the next segment waited for it, but
+the segment needed an HDR read and the intake's header write held the HDR
+port for that cycle. At 18 the same happened in core cycle 265. These are
+listed misses of the design against section 12. The sign-off list keeps the
+limit at the round trip itself, 48 beats.
+
+Section 6.4 gives at most 40 cycles from a request to its regeneration job
+being ready, and the scheduler takes the job at its first job boundary after
+that. In the rtx run the design sent the range behind job B in all 20 trials
+whose request was transferred at or before the cut of job A's last segment,
+with the first regenerated beat up to 238 cycles after the request. A hand
+run with ``+boundary_early=50`` (four-state simulator, seed 1) shows where
+this starts. A request transferred 34 or more cycles before the scheduler
+takes its next job was sent at that boundary, and one transferred 33 cycles
+before waited for one further job. In the cycles of 1.4 these are the
+requests at 94 and 95 for a TCP job A, and at 82 and 83 for a Send. The
+bench checks that the range leaves ahead of the second job after the
+request, and ahead of the first where the request came 40 cycles before it
+was taken.

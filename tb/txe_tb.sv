@@ -20,6 +20,7 @@ module txe_tb;
   localparam longint STALL_LIMIT       = 6000;
   localparam longint DESC_WAIT_LIMIT   = 40000;
   localparam int     WORKLOAD_LATENCY  = 14;
+  localparam int     EGRESS_BOUND      = 1000;
 
   string  test_name = "workload";
   int     seed = 1;
@@ -375,6 +376,7 @@ module txe_tb;
   int             dma_ready_percent = 100;
   longint         worst_first_beat;
   int             round_trip;
+  int             response_queue_limit;
 
   function automatic void dma_flush();
     responses.delete();
@@ -432,6 +434,14 @@ module txe_tb;
     end
   end
 
+  // Payload beats owed for requests already taken
+  function automatic int response_queue();
+    int beats = -response_beat;
+    foreach (responses[i])
+      beats += responses[i].beats();
+    return beats;
+  endfunction
+
   function automatic bit stray_allowed();
     if (scoreboard.busy())
       return 0;
@@ -479,6 +489,10 @@ module txe_tb;
   bit     seg_hold_low;
   bit     seg_drop_header;
   bit     seg_header_dropped;
+  bit     seg_low_each_beat;
+  bit     beat_low_given;
+  bit     beat_held;
+  int     paced_beats;
 
   bit     beat_window_armed;
   longint beat_window_start = -1;
@@ -503,11 +517,20 @@ module txe_tb;
     if (started) begin
       if (seg_tready !== 1'b1)
         scoreboard.ready_low_cycle = cycle;
+      if (seg_tvalid === 1'b1 && seg_tready !== 1'b1)
+        beat_held = 1;
       if (core_rst_n === 1'b1 && seg_tvalid === 1'b1 && seg_tready === 1'b1) begin
         last_progress = cycle;
         if ($isunknown({seg_tdata, seg_tkeep, seg_tlast, seg_tid, seg_tuser}))
           fail("segment beat with unknown bits");
         scoreboard.egress(seg_tid, seg_tdata, seg_tkeep, seg_tlast, seg_tuser, cycle);
+        if (seg_low_each_beat) begin
+          if (!beat_held)
+            fail("testbench: a beat left without a low seg_tready cycle in front of it");
+          paced_beats++;
+        end
+        beat_low_given = 0;
+        beat_held      = 0;
 
         if (beat_window_armed && beat_window_start < 0 && seg_tid === 1'b0)
           beat_window_start = cycle;
@@ -556,7 +579,16 @@ module txe_tb;
       seg_tready         = 0;
       seg_header_dropped = 1;
     end
-    dma_ready  = (dma_ready_percent >= 100 || ready_random.chance(dma_ready_percent)) && !shifting;
+
+    // One low cycle on the first offer of every beat
+    if (!seg_low_each_beat)
+      beat_low_given = 0;
+    else if (seg_tvalid === 1'b1 && !beat_low_given) begin
+      seg_tready     = 0;
+      beat_low_given = 1;
+    end
+    dma_ready  = (dma_ready_percent >= 100 || ready_random.chance(dma_ready_percent)) && !shifting
+                 && (response_queue_limit == 0 || response_queue() <= response_queue_limit);
     #(0.01);
     if (started && core_rst_n === 1'b1 && {seg_tvalid, dma_valid} !== earlier)
       fail("seg_tvalid or dma_valid changed with its ready");
@@ -1034,18 +1066,21 @@ module txe_tb;
     int            conn;
     real           spacing;
     real           lane_cycles;
-    int            egress_bound;
     txe_retransmit request;
     longint        next_rtx;
     int            wide[8]   = '{5, 261, 130, 511, 64, 300, 400, 17};
     int            narrow[8] = '{6, 262, 131, 510, 65, 301, 401, 18};
 
-    // Responses queue behind each other when requests come in a burst, so
-    // the latency is set below the round trip by the longest such wait
+    // The engine can ask for up to 64 beats faster than the payload stream
+    // returns them, so responses queue behind each other. The responder
+    // takes a request only while the beats it owes would let the new
+    // response start within the round trip.
     dma_latency_low = WORKLOAD_LATENCY;
     void'($value$plusargs("dma_latency=%d", dma_latency_low));
-    dma_latency_high = dma_latency_low;
-    round_trip       = ROUND_TRIP;
+    dma_latency_high     = dma_latency_low;
+    round_trip           = ROUND_TRIP;
+    response_queue_limit = ROUND_TRIP;
+    void'($value$plusargs("response_queue=%d", response_queue_limit));
     start_engine();
     bus_read(REG_LANES, lanes);
     if (lanes == 0)
@@ -1119,12 +1154,12 @@ module txe_tb;
     $display("FIGURE heavy_end_ns %0d", longint'($ceil(heavy_end_ns)));
     $display("FIGURE dma_first_beat_worst_cycles %0d", worst_first_beat);
 
-    // A lane is busy at most 16 cycles for a four-beat segment, so the bound
-    // is 1000 with four or more lanes and 250 a lane below that
-    egress_bound = (lanes >= 4) ? 1000 : 250 * lanes;
-    if (beat_window_count < egress_bound)
+    // Two lanes fill every egress cycle with four-beat segments
+    if (lanes < 2)
+      fail($sformatf("LANES reads %0d, for which the specification gives no egress bound", lanes));
+    if (beat_window_count < EGRESS_BOUND)
       fail($sformatf("egress_beats_per_kcycle %0d is below its bound of %0d for %0d lanes",
-                     beat_window_count, egress_bound, lanes));
+                     beat_window_count, EGRESS_BOUND, lanes));
     if (lane_cycles > 16.0)
       fail($sformatf("lane_cycles_per_segment %0.2f is above its bound of 16", lane_cycles));
     if (scoreboard.requests_regenerated == 0)
@@ -1164,9 +1199,40 @@ module txe_tb;
       @(negedge tb_core_clk);
     end
     wait_idle();
+    paced_segments();
     for (int c = 0; c < 8; c++)
       ctx_check(conns[c]);
+    ctx_check(101);
+    ctx_check(357);
     finish_test();
+  endtask
+
+  // Segments of 1, 2, 4 and 9 beats back to back, with seg_tready low in
+  // the first cycle that each beat is offered. The egress then takes a
+  // beat every other cycle, so the lanes run ahead and take their next
+  // segment while the current one's beats wait on the chain.
+  localparam int PACED_REPLIES   = 64;
+  localparam int PACED_BEATS_MIN = 600;
+
+  task automatic paced_segments();
+    int conns[4] = '{99, 101, 357, 355};
+    int count = 0;
+    setup(101, random.word(), 128, 9, CONN_TCP, 0);
+    setup(357, random.word(), 256, 10, CONN_TCP, 0);
+    wait_idle();
+    paced_beats       = 0;
+    seg_low_each_beat = 1;
+    while (count < PACED_REPLIES) begin
+      if (offer_tcp(conns[count % 4], random.range(200, 1500)))
+        count++;
+      @(negedge tb_core_clk);
+    end
+    wait_idle();
+    seg_low_each_beat = 0;
+    $display("paced segments: one low seg_tready cycle in front of each of %0d beats", paced_beats);
+    if (paced_beats < PACED_BEATS_MIN)
+      fail($sformatf("testbench: only %0d beats left with a low cycle in front, expected %0d or more",
+                     paced_beats, PACED_BEATS_MIN));
   endtask
 
   // ----------------------------------------------------------------
@@ -1535,16 +1601,16 @@ module txe_tb;
 
   // Probed cycles, TCP job A and Send: A taken, A's last segment cut (B is
   // taken in the next cycle), that segment dispatched to a lane
-  localparam longint BOUNDARY_TAKE_A[2]   = '{126, 126};
-  localparam longint BOUNDARY_CUT[2]      = '{145, 131};
-  localparam longint BOUNDARY_DISPATCH[2] = '{223, 209};
+  localparam longint BOUNDARY_TAKE_A[2]   = '{112, 112};
+  localparam longint BOUNDARY_CUT[2]      = '{127, 115};
+  localparam longint BOUNDARY_DISPATCH[2] = '{189, 177};
 
   // Port events: A's last DMA request (none for a Send), first beats of
   // A's last segment, of B and of C
-  localparam longint BOUNDARY_A_DMA[2]    = '{152, -1};
-  localparam longint BOUNDARY_A_BEAT[2]   = '{230, 215};
-  localparam longint BOUNDARY_B_BEAT[2]   = '{236, 220};
-  localparam longint BOUNDARY_C_BEAT[2]   = '{381, 361};
+  localparam longint BOUNDARY_A_DMA[2]    = '{135, -1};
+  localparam longint BOUNDARY_A_BEAT[2]   = '{196, 184};
+  localparam longint BOUNDARY_B_BEAT[2]   = '{200, 188};
+  localparam longint BOUNDARY_C_BEAT[2]   = '{361, 345};
 
   // A request this far ahead of the cycle in which B is taken must have
   // its range sent ahead of B
@@ -1618,9 +1684,10 @@ module txe_tb;
     seen[2]  = jobs[1].first_beat - start;
     seen[3]  = jobs[2].first_beat - start;
     expected = '{BOUNDARY_A_DMA[kind], BOUNDARY_A_BEAT[kind], BOUNDARY_B_BEAT[kind], BOUNDARY_C_BEAT[kind]};
+    // One literal format string: Verilator 5.046 prints a concatenated one
+    // as a number
     if (seen != expected)
-      fail($sformatf({"testbench: the boundary trial for a %s ran off its probed cycles (A's last DMA request %0d, ",
-                      "A's last segment %0d, B %0d, C %0d, expected %0d, %0d, %0d, %0d); the job boundary must be found again"},
+      fail($sformatf("testbench: the boundary trial for a %s ran off its probed cycles (A's last DMA request %0d, A's last segment %0d, B %0d, C %0d, expected %0d, %0d, %0d, %0d); the job boundary must be found again",
                      job_text, seen[0], seen[1], seen[2], seen[3],
                      expected[0], expected[1], expected[2], expected[3]));
   endtask
@@ -2466,9 +2533,83 @@ module txe_tb;
     bus_write(REG_CREDIT, random.word());
     core_reset_in_traffic(0);
     rtx_feeding = 1;
+    feed_until(20);
+
+    // With a lane holding two segments
+    core_reset_paced();
+    rtx_feeding = 1;
     feed_until(30);
     finish_test();
   endtask
+
+  // Segments of one and four beats leave with seg_tready low in front of
+  // every beat. Once the first beat of a four-beat segment has left,
+  // seg_tready is held low. The lane sending that segment keeps its last
+  // beat on the chain and takes its next segment behind it, and the reset
+  // falls 60 cycles later, cutting the packet on the ports.
+  task automatic core_reset_paced();
+    txe_retransmit request;
+    int            strays;
+    int            count = 0;
+    real           fall_time;
+    feeding     = 0;
+    rtx_feeding = 0;
+    wait_idle();
+    setup(282, random.word(), 64, 8, CONN_TCP, 1);
+    setup(283, random.word(), 256, 10, CONN_TCP, 1);
+    wait_idle();
+
+    paced_beats       = 0;
+    seg_low_each_beat = 1;
+    while (count < 12) begin
+      if (offer_tcp((count % 2 == 0) ? 282 : 283, random.range(400, 1200)))
+        count++;
+      @(negedge tb_core_clk);
+    end
+    while (!(paced_beats >= 40 && scoreboard.jobs_waiting > 0 && cut_point()))
+      @(negedge tb_core_clk);
+    seg_hold_low      = 1;
+    seg_low_each_beat = 0;
+    cycles(60);
+    if (!cut_point())
+      fail("testbench: the core reset does not fall inside a four-beat packet");
+    fall_time  = $realtime;
+    core_rst_n = 0;
+    present_during_reset(request, strays);
+    #(fall_time + RESET_MIN_NS - $realtime);
+    core_rst_n   = 1;
+    seg_hold_low = 0;
+    after_core_reset(request, strays);
+
+    // The cut connections set up again, then ordinary traffic on them
+    setup(282, random.word(), 64, 8, CONN_TCP, 1);
+    setup(283, random.word(), 256, 10, CONN_TCP, 1);
+    count = 0;
+    while (count < 8) begin
+      if (offer_tcp((count % 2 == 0) ? 282 : 283, random.range(100, 1500)))
+        count++;
+      @(negedge tb_core_clk);
+    end
+    wait_idle();
+    for (int i = 0; i < 2; i++) begin
+      wait_rtx_room();
+      request = traffic.retransmit(283, 1000, i);
+      if (request == null)
+        fail("testbench: no reply to retransmit on conn 283 after the reset");
+      else
+        rtx_queue.push_back(request);
+    end
+    wait_idle();
+    ctx_check(282);
+    ctx_check(283);
+  endtask
+
+  // The first of the four beats of the segment on egress has left
+  function automatic bit cut_point();
+    if (!scoreboard.busy())
+      return 0;
+    return scoreboard.beat_index == 1 && scoreboard.current.segments[scoreboard.segment_index].beats() == 4;
+  endfunction
 
   // Fabric reset of minimum length; the core keeps sending what it has
   task automatic fabric_reset_in_traffic(bit write_credit);
@@ -2495,9 +2636,13 @@ module txe_tb;
       fail($sformatf("CREDIT reads %h after a fabric reset%s", transfers[transfers.size() - 1].rdata,
                      write_credit ? $sformatf(", not the %h written in the first cycle after it", credit[15:0]) : ""));
 
-    // Descriptors stop once the reset values land in the core
+    // Descriptors stop once the reset values land in the core. A train
+    // already started is taken whole, so a whole set-up of an idle
+    // connection is queued behind the traffic once the values have landed.
     desc_hold_expected = 1;
-    cycles(int'(RESET_COPY_BOUND) + 200);
+    cycles(int'(RESET_COPY_BOUND));
+    setup(281, random.word(), 512, 10, CONN_TCP, 1);
+    cycles(200);
     feeding     = 0;
     rtx_feeding = 0;
     while (!scoreboard.idle())
