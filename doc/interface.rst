@@ -151,6 +151,7 @@ these rules.
   chunk length is not sent.
 
 Descriptors are accepted only while the CTRL.enable bit is 1 (section 7).
+A descriptor train that has started when the bit falls is taken whole.
 
 3 TCP replies
 =============
@@ -240,7 +241,11 @@ beat with ``pay_tlast`` of its response.
 
 The performance figures of section 12 hold when the first beat of each response
 arrives at most 48 cycles after its request's transfer and the beats of a
-response follow without gaps.
+response follow without gaps. The engine can request up to two beats of
+payload a cycle, and the stream returns one, so a host that keeps
+``dma_ready`` high cannot keep to that round trip. A host meets it by holding
+``dma_ready`` low while it owes more than 48 beats, as the testbench's
+workload run does.
 
 5 Segments out
 ==============

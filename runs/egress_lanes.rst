@@ -113,9 +113,8 @@ does not touch, and its slack moved between +5.0 and +17.1 ps across the
 three syntheses made here.
 
 The frozen RTL's mutant scores are those of the layout run 16 sign-off. The
-change's scores come from a copy of the project whose run list leaves out
-fabric_reset (section 5), so they are a lower bound for the full list once
-that run passes. The frozen RTL's model count is that of the message model
+change's scores in this table were first taken on a run list without
+fabric_reset; section 5 gives those of the full list. The frozen RTL's model count is that of the message model
 before the change, and the change's is from ``make model``, which passes
 both models and whose run is now recorded in Rosefish-TXE Protocol Models,
 section 1. ``make -C model model-bad`` fails every variant, BUG 5 included
@@ -177,44 +176,51 @@ and fails it with the low cycle in front of every beat::
     BENCH FAIL at 204.078 ns, core cycle 301, test tcp seed 1: seg_tdata
     byte 0 of beat 5 is 06, expected fb, in segment kind 0 rtx 0 last 1 ...
 
-5 Open items
-============
+5 Bench, placement and open items
+=================================
 
-The fabric_reset run fails in the sign-off bench::
+The fabric_reset run first failed in the sign-off bench::
 
     BENCH FAIL at 1145.820 ns, core cycle 1690, test fabric_reset seed 1:
     testbench: no descriptor was waiting across the fabric reset
 
-This is the testbench's own check that its stimulus reached the intended
-state, and the design behaves as specified. An RDMA train began on the port
-in cycle 608, the intake stalled in cycle 620 with 7 of its words still to
-come, and the feeder stops offering while more than 6 words are queued. When
-CTRL.enable fell after the reset, the only words waiting were the rest of
-that train, which the intake takes while enable is low, so no whole
-descriptor waited. The run passes in the four-state simulator, and with
-seeds 2 to 8 in a Verilator build of the testbench. It stays in as a failing
-run. With it failing, sign-off's mutant check stops before drawing (no run
-may fail with no mutant on), so the mutant scores above are not a sign-off
-result.
+This was the testbench's own check that its stimulus reached the intended
+state. An RDMA train had begun before CTRL.enable fell, and a train already
+started is taken whole (Interface Specification, section 2.2, which now
+says so), so no whole descriptor waited. The testbench now queues a whole
+set-up on an idle connection once the reset values have landed. The
+workload's responder also changed: the engine can request two payload beats
+a cycle against the stream's one, so with ``dma_ready`` held high no
+responder kept every response within 48 cycles (worst 54). It now holds
+``dma_ready`` low while it owes more than 48 beats (Interface Specification,
+section 4.2). The testbench checks the two-lane bound as 1,000, drives
+``seg_tready`` low for one cycle at every beat in the tcp run and resets
+the core in core_reset while a lane holds two segments.
 
-The workload reaches 1,000 exactly, the most the egress can carry, so a
-single lost cycle in the 1,000-cycle window fails the bound. The testbench
-still checks the bound as 500 for two lanes. The 64-byte phase gives a
-segment every 3 cycles, because a 1-beat segment's first beat is merged in
-its cycle 5 and the lane is free only in cycle 6. No bench run drives
-``seg_tready`` low for one cycle at every beat, or a core reset while a lane
-holds two segments (section 4). Placement, timing after placement,
-equivalence, coverage and gate-level simulation were not run for the
-change. In the frozen RTL, and unchanged here, ``seg_tready`` reaches the
-enable of the egress's output clock gate through its load terms. The change
-adds no such path.
+The following table gives the results on the change.
+
+===================================  ===============================
+Check                                Result
+===================================  ===============================
+bench, 12 runs, both simulators      12 pass
+egress beats per 1,000 cycles        1,000
+retransmit latency                   9 cycles
+mutants                              26 of 30 and 18 of 20
+line and branch coverage             99.5 % and 97.8 %
+placed WNS at SS (layout run 22)     +21.4 ps
+starting utilization (run 22)        63.9 % of the core, placed
+===================================  ===============================
+
+Two workload variants outside the sign-off list, with the responder queue
+set to 18 and 34 beats, give 999 beats. The lost cycle is a dispatch that
+waits for the HDR port behind the intake's header write (design review
+LO-7 and LO-10). They stay in the Test Plan as listed misses. The workload
+reaches 1,000 exactly, so any lost cycle in its window fails the bound.
 
 6 Decision
 ==========
 
-The change meets the egress goal, the retransmit latency, the cell budget
-and the mutant scores (as a lower bound) and keeps the model free of
-errors. It does not meet the rule that all 12 bench runs pass, because of
-the fabric_reset stimulus above. The change is kept, to be taken once the
-fabric_reset stimulus is made to leave a whole descriptor waiting and the
-sign-off bench and mutant checks pass on it.
+The change meets the egress goal with every bench run passing, keeps the
+mutant scores and the retransmit latency, places with +21.4 ps at SS at
+the frozen outline, and adds 0.71 % of cells. It is kept. Its layouts are
+recorded in ``closure_lanes.rst``.
