@@ -151,6 +151,7 @@ these rules.
   chunk length is not sent.
 
 Descriptors are accepted only while the CTRL.enable bit is 1 (section 7).
+A descriptor train that has started when the bit falls is taken whole.
 
 3 TCP replies
 =============
@@ -240,7 +241,11 @@ beat with ``pay_tlast`` of its response.
 
 The performance figures of section 12 hold when the first beat of each response
 arrives at most 48 cycles after its request's transfer and the beats of a
-response follow without gaps.
+response follow without gaps. The engine can request up to two beats of
+payload a cycle, and the stream returns one, so a host that keeps
+``dma_ready`` high cannot keep to that round trip. A host meets it by holding
+``dma_ready`` low while it owes more than 48 beats, as the testbench's
+workload run does.
 
 5 Segments out
 ==============
@@ -563,7 +568,7 @@ run.
 Figure                       Bound     Workload
 ============================ ========= ==========================================
 egress_beats_per_kcycle      >= 1000   back-to-back TCP segments of 256 bytes
-                             (4 lanes) (mss 256), beats on egress in the 1,000
+                             (2 lanes) (mss 256), beats on egress in the 1,000
                                        cycles after the first beat
 lane_cycles_per_segment      <= 16     back-to-back segments of 64 bytes (mss 64),
                                        LANES times the mean cycles between
@@ -573,7 +578,9 @@ retransmit_latency_cycles    <= 11     worst case over retransmits interleaved
                                        request's transfer to its header beat
 ============================ ========= ==========================================
 
-A lane is busy at most 16 cycles for each segment, so the egress bound is
-1,000 beats with four or more lanes and 250 beats for each lane with fewer.
-With the two lanes that the sizing rule chose, the bound is 500, and the
-specification's goal of 1,000 beats stays open.
+While the egress keeps up, a lane takes a 4-beat segment every 8 cycles, and
+the egress sends one beat a cycle at most. Two lanes thus fill every egress
+cycle with 4-beat segments, and the egress bound is 1,000 beats with two or
+more lanes. The bound is the most that the egress can carry, so a beat
+must leave in every cycle of the window, and two lanes have no cycle to
+spare.
