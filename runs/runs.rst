@@ -38,6 +38,18 @@ Run    Stage reached         WNS         TNS         Hold WNS    Overflow    DRC
 14     global route          -65.19      -2,973.3    -0.57       --          --     --
 15     ECO                   --          --          --          --          8,574  --
 16     final, extracted      -5.12       -5.1        +5.31       --          0      15,855
+17     final, extracted      --          --          --          --          --     --
+18     final, extracted      -6.28       --          +6.20       --          --     --
+19     final, extracted      +6.89       0           +5.47       --          0      15,816
+20     final, extracted      +7.22       0           +5.19       --          0      15,803
+21     final, extracted      -73.16      -73.2       +4.75       --          4,923  15,801
+22     placement             +21.4       0           --          --          --     15,010
+23     final, extracted      -0.75       --          +5.01       --          --     --
+24     final, extracted      -3.14       --          +5.01       --          --     --
+25     final, extracted      +0.58       0           +5.04       --          --     --
+26     final, extracted      +2.42       0           +5.06       --          --     --
+27     final, extracted      -0.97       --          +5.22       --          0      --
+28     final, extracted      +2.42       0           +5.06       --          0      15,945
 =====  ====================  ==========  ==========  ==========  ==========  =====  ==========
 
 Run 1 is the existing flow on its four-lane outline; run 3 was dropped
@@ -64,3 +76,15 @@ buffer every port and add the routed ECO stage. Run 13 put design repair
 after setup repair at global route and was dropped; run 14 was stopped at
 global route; run 15's ECO did not route. Run 16 is the layout of record,
 and its sign-off run is recorded in ``signoff_run16.rst``.
+
+From run 17 on, the final figures come from nine sessions, one for each
+mode and corner, that read the constraints after extraction as sign-off
+does: WNS is func setup at SS and hold WNS the worst of the nine. Runs 17
+to 21 (record ``closure_ports.rst``) keep the input port buffers from hold
+repair, end the chains near their ports, place the north pins in their
+frozen order and route from M2; run 21's DRC figure is its ECO's, routed on
+M1 by a draft of the stage. Runs 22 to 28 (record ``closure_lanes.rst``)
+lay out the lane overlap; run 22's cell area is the placed area and run 28
+is the layout of record. The figures of runs 17, 18 and 23 to 27 that are
+missing were not kept when their folders were removed for disk space.
+
