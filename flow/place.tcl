@@ -54,6 +54,17 @@ foreach port [get_ports -filter "direction == input"] {
     -buffer_name port_buffer_${tag}_ -net_name port_buffer_${tag}_
 }
 
+# Input port buffers keep their cell from here on, through every repair.
+# Setup repair at placement removed the buffer of seg_tready in layout run
+# 28, which sign-off's port check found. Hold repair had turned 304 of
+# them into delay cells in layout run 16, one of which then drove a chain's
+# first register across the die at 233 ps of slew; delay cells now go in
+# at the loads. Output buffers stay free, since kept at their placed size
+# 16 of them missed the slew limit in run 18.
+set port_buffers [get_cells {input* port_buffer_*}]
+set_dont_touch $port_buffers
+puts "Port buffers: [llength $port_buffers] input buffers kept from repair"
+
 estimate_parasitics -placement
 repair_design
 
@@ -86,15 +97,6 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts [format "Placed area: cells %.1f um2, macros %.1f um2, %.1f %% of the core" \
   $cells $macros [expr {100.0 * ($cells + $macros) / ($core_width * $core_height)}]]
-
-# Input port buffers keep their cell from here on. Hold repair had
-# turned 304 of them into delay cells in layout run 16, one of which
-# then drove a chain's first register across the die at 233 ps of slew;
-# delay cells now go in at the loads. Output buffers stay free, since
-# kept at their placed size 16 of them missed the slew limit.
-set port_buffers [get_cells {input* port_buffer_*}]
-set_dont_touch $port_buffers
-puts "Port buffers: [llength $port_buffers] input buffers kept from repair"
 
 save_stage 6_place
 
