@@ -175,9 +175,9 @@ estimate_timing -placement
 # to 1.12 ns of slew.
 test_net_repair -placement
 
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin 0
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 connect_supplies

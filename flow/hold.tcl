@@ -53,7 +53,7 @@ if {$mode eq "capture"} {
 #  Hold
 # ------------------------------------------------------------------
 
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 connect_supplies

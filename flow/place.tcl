@@ -60,38 +60,6 @@ repair_design
 # After the placer's own sizing, paths over long wires still missed by
 # up to 200 ps
 repair_timing -setup
-
-# Setup repair may take a port buffer out, as it did that of seg_tready in
-# layout run 28, which sign-off's port check then found: a port left
-# without one gets it again. From here on the input port buffers keep their
-# cell. Hold repair had turned 304 of them into delay cells in layout run
-# 16, one of which then drove a chain's first register across the die at
-# 233 ps of slew, so its delay cells now go in at the loads. Output buffers
-# stay free, since kept at their placed size 16 of them missed the slew
-# limit in run 18. Kept from design repair as well, at their inserted
-# size, they cost 25 ps of setup in run 29.
-set port_buffers {}
-foreach port [get_ports -filter "direction == input"] {
-  set name [get_full_name $port]
-  if {$name in $clock_ports} {
-    continue
-  }
-  set loads [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
-  if {[llength $loads] == 0} {
-    continue
-  }
-  if {[llength $loads] != 1 || ![string match BUF* [get_property [get_cells -of_objects $loads] ref_name]]} {
-    set tag [string map {[ _ ] {}} $name]
-    insert_buffer -buffer_cell $port_buffer_cell -load_pins $loads \
-      -buffer_name port_buffer_${tag}_ -net_name port_buffer_${tag}_
-    puts "Port buffer: $name had none after repair"
-    set loads [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
-  }
-  lappend port_buffers [get_cells -of_objects $loads]
-}
-set_dont_touch $port_buffers
-puts "Port buffers: [llength $port_buffers] input buffers kept from repair"
-
 detailed_placement
 improve_placement
 check_placement
@@ -118,6 +86,15 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts [format "Placed area: cells %.1f um2, macros %.1f um2, %.1f %% of the core" \
   $cells $macros [expr {100.0 * ($cells + $macros) / ($core_width * $core_height)}]]
+
+# Input port buffers keep their cell from here on. Hold repair had
+# turned 304 of them into delay cells in layout run 16, one of which
+# then drove a chain's first register across the die at 233 ps of slew;
+# delay cells now go in at the loads. Output buffers stay free, since
+# kept at their placed size 16 of them missed the slew limit.
+set port_buffers [get_cells {input* port_buffer_*}]
+set_dont_touch $port_buffers
+puts "Port buffers: [llength $port_buffers] input buffers kept from repair"
 
 save_stage 6_place
 

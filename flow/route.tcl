@@ -28,9 +28,9 @@ global_route -congestion_report_file $build_dir/10_route_congestion.rpt
 estimate_timing -global_routing
 repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
 test_net_repair -global_routing
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin 0
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
 set_dont_use $dont_use_cells
 detailed_placement
 check_placement

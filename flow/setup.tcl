@@ -330,11 +330,6 @@ set fabric_delay_cell   BUFx2_ASAP7_75t_L
 # may take the delay cells, which the placement's list bars: at a 15 ps
 # margin, buffers alone took 9.3 % of the cell area in func mode.
 set hold_margin         10
-
-# Setup kept by setup and hold repair. The extracted timing of sign-off
-# read 3 ps less than the flow's on the input path of layout run 28, where
-# five delay cells had taken the setup down to +2.4 ps.
-set setup_margin        5
 set hold_cells          {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}
 set mode_sdcs           {func constraints/txe_func.sdc shift constraints/txe_shift.sdc
                          capture constraints/txe_capture.sdc}
