@@ -1,12 +1,12 @@
 .. ------------------------------------------------------------------
-..  closure_lanes.rst   Layout runs 22 to 28, the lane overlap
+..  closure_lanes.rst   Layout runs 22 to 31, the lane overlap
 .. ------------------------------------------------------------------
 
 ==================================
 Layouts of the lane overlap change
 ==================================
 
-Runs 22 to 28 lay out the RTL with the lane overlap (record
+Runs 22 to 31 lay out the RTL with the lane overlap (record
 ``egress_lanes.rst``), 73,680 synthesized cells with the macros, on eight
 threads at the frozen outline. Each later run starts from the database of
 the stage that changed. Run 28 is the layout of record, and a clean
@@ -75,7 +75,31 @@ mended their hold on the global routes alone. Hold cells fell from 7,050 to
 the change was dropped. Moving the port registers' clocks to the mean was
 not tried.
 
-5 Results
+5 Sign-off subset of run 28
+===========================
+
+Sign-off's slack, electrical, DRC, clocks and goals checks on run 28 left
+three items. Setup in func mode at SS missed by 0.6 ps on the input path of
+section 4, where the flow read +2.4 ps::
+
+    fail setup/func/SS: -0.000607 ns (at least 0), desc_data[24] to
+    u_intake.g_fifo[0].word[24]$_DFF_P_/D; 1 of 47641 endpoints miss
+
+Slew missed on the two nets of section 3 (three pins at SS in every mode,
+worst 0.170 ns), and ``seg_tready`` met logic with no port buffer: setup
+repair at placement had replaced its buffer, before the input buffers are
+kept from repair. DRC passed, with no V0.M1.AUX.3 marker.
+
+Runs 29 and 30 kept 5 ps of setup in setup and hold repair and kept the
+input buffers from repair, run 29 from their insertion and run 30 from
+after setup repair at placement, when 26 ports that had lost theirs got one
+again. Both ended with ``desc_valid`` to a FIFO word's clock-gate enable
+as the worst path, at -22.8 and -15.8 ps. Run 31 is run 28 with a buffer
+put back at ``seg_tready``'s pin in the routed ECO, and its path to the
+egress's output clock-gate enable fell to -20.2 ps. All three were dropped,
+and run 28 stays the layout of record with the three items open.
+
+6 Results
 =========
 
 The following table gives each run's flow figures: the final timing, one
@@ -94,8 +118,13 @@ Run   Change                                 Setup SS    Hold      Slew pins
 26    routed ECO with slew buffers           +2.42       +5.06     8
 27    input hold on global routes only       -0.97       +5.22     0
 28    slew buffers may move 25 um            +2.42       +5.06     4
+29    5 ps setup kept, input buffers kept    -22.80      +4.87     0
+      from insertion
+30    5 ps setup kept, input buffers         -15.78      +5.06     0
+      restored after setup repair
+31    run 28, ECO buffer at seg_tready       -20.23      +5.06     4
 ====  =====================================  ==========  ========  =========
 
 Setup of run 22 is the placed WNS with ideal clocks. The slew pins count
 both ends of a net (the driver's pin and its load's), so run 28's four are
-two nets. Runs 23 to 27 were not signed off.
+two nets. Runs 23 to 27 and 29 to 31 were not signed off.

@@ -50,6 +50,9 @@ Run    Stage reached         WNS         TNS         Hold WNS    Overflow    DRC
 26     final, extracted      +2.42       0           +5.06       --          --     --
 27     final, extracted      -0.97       --          +5.22       --          0      --
 28     final, extracted      +2.42       0           +5.06       --          0      15,945
+29     final, extracted      -22.80      --          +4.87       --          --     --
+30     final, extracted      -15.78      --          +5.06       --          --     --
+31     final, extracted      -20.23      --          +5.06       --          0      --
 =====  ====================  ==========  ==========  ==========  ==========  =====  ==========
 
 Run 1 is the existing flow on its four-lane outline; run 3 was dropped
@@ -83,8 +86,8 @@ does: WNS is func setup at SS and hold WNS the worst of the nine. Runs 17
 to 21 (record ``closure_ports.rst``) keep the input port buffers from hold
 repair, end the chains near their ports, place the north pins in their
 frozen order and route from M2; run 21's DRC figure is its ECO's, routed on
-M1 by a draft of the stage. Runs 22 to 28 (record ``closure_lanes.rst``)
+M1 by a draft of the stage. Runs 22 to 31 (record ``closure_lanes.rst``)
 lay out the lane overlap; run 22's cell area is the placed area and run 28
-is the layout of record. The figures of runs 17, 18 and 23 to 27 that are
-missing were not kept when their folders were removed for disk space.
+is the layout of record. The figures of runs 17, 18, 23 to 27 and 29 to 31
+that are missing were not kept when their folders were removed for disk space.
 
