@@ -158,11 +158,15 @@ early: early-def
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/6_place.def -j $(SIGNOFF_JOBS) \
 	    --out build/signoff/early
 
-# Every check on the routed layout and its views, then the project's own checks
+# Every check on the routed layout and its views, then the project's own
+# checks and the IR view, which run whatever the verdict; the target fails
+# if any step did
 signoff: layout views
-	signoff run $(SIGNOFF_CONFIG) -D pnr=$(PNR_DIR) -j $(SIGNOFF_JOBS) --out build/signoff/txe
-	$(MAKE) --no-print-directory checks
-	$(MAKE) --no-print-directory views-ir VIEWS_SIGNOFF=build/signoff/txe
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D pnr=$(PNR_DIR) -j $(SIGNOFF_JOBS) --out build/signoff/txe || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory views-ir VIEWS_SIGNOFF=build/signoff/txe || status=1; \
+	exit $$status
 
 # ------------------------------------------------------------------
 #  Layout gate and equivalence of the routed netlist
