@@ -14,19 +14,23 @@ abuts the transport engine. The ports and registers are specified in the
 Interface Specification, and the design, floorplan and clocking in the
 Rosefish-TXE Design Specification.
 
-Every figure below comes from layout run 16 and its views, unless another
-run is named. Figures that rest on the typical-only SRAM models (macro
-timing, the minimum period, power and IR drop) are estimates. The design is
-not signed off (section 8).
+The layout of record is layout run 28, which has two lanes with the lane
+overlap (RTL and flow at commit c5aa61c). Its views were made by
+``make signoff`` from a clean checkout of that commit, and every figure
+below comes from layout run 28 and those views unless another run is named.
+Figures that rest on the typical-only SRAM models (macro timing, the
+minimum period, power and IR drop) are estimates. The design is not signed
+off (section 8).
 
 1 Outline and layers
 ====================
 
 The die is 348.84 x 174.42 um (60,845 um2) around a core of 344.52 x
 172.26 um, fixed from the first placement (Design Specification, section
-6.1). Signals are routed on M1 to M7 and the supply straps fill M8 and M9
-over the whole die, so the abstract blocks M1 to M9 over the die and the
-parent routes nothing across the block. There is no supply ring.
+6.1). Signals are routed on M2 to M7 above the cells' M1 pins, and the
+supply straps fill M8 and M9 over the whole die. The abstract therefore
+blocks M1 to M9 over the die, and the parent routes nothing across the
+block. There is no supply ring.
 
 2 Pins
 ======
@@ -35,9 +39,9 @@ parent routes nothing across the block. There is no supply ring.
 ---------------
 
 The signal pins stand on three edges, as the following table gives them
-for layout run 16. Positions are in um along the edge, from the west end of
-the north and south edges and from the south end of the east edge. Every
-minimum delay outside the block is 0 (section 4).
+for layout run 28. Positions are pin centres in um along the edge, from the
+west end of the north and south edges and from the south end of the east
+edge. Every minimum delay outside the block is 0 (section 4).
 
 .. list-table::
    :header-rows: 1
@@ -46,13 +50,14 @@ minimum delay outside the block is 0 (section 4).
    * - Edge
      - Pins, in order
      - Layer
-     - Pitch (um)
+     - Mean pitch (um)
      - Span (um)
      - Count
    * - North
-     - ``desc_*``, ``pay_*``, ``seg_*``, each bus in ascending bit order,
-       ``core_clk`` at the centre (174.42 um) between ``seg_tdata[22]`` and
-       ``seg_tdata[23]``
+     - the frozen order of Design Specification, section 6.3, from
+       ``desc_valid`` to ``seg_tuser[175]``, with ``core_clk`` at the
+       centre of the edge (174.43 um) between ``seg_tdata[20]`` and
+       ``seg_tdata[21]``
      - M5
      - 0.233
      - 3.984 to 344.832
@@ -77,19 +82,11 @@ minimum delay outside the block is 0 (section 4).
      -
      - 0
 
-The Design Specification, section 6.3 freezes the north order for the
-transport engine as ``desc_valid``, ``desc_ready``, ``desc_data[0]`` to
-``desc_data[127]``, ``pay_tvalid``, ``pay_tready``, ``pay_tdata``,
-``pay_tkeep``, ``pay_tlast``, ``seg_tvalid``, ``seg_tready``,
-``seg_tdata``, ``seg_tkeep``, ``seg_tlast``, ``seg_tid`` and
-``seg_tuser``. Layout run 16 does not keep it. Within each interface its
-buses stand in alphabetical order (``desc_data``, ``desc_ready``,
-``desc_valid``, then ``pay_tdata``, ``pay_tkeep``, ``pay_tlast``,
-``pay_tready``, ``pay_tvalid``, and so on), so every north pin is out of its
-specified place and the transport engine must not be laid out against run
-16. The south pins are on M3 at 0.192 um, where the specification gives
-M5 at 0.864 um. Both are open (section 8). The payload data pins span
-34.08 to 152.35 um from the west edge of the die.
+Every bus stands in ascending bit order. The north pins of run 28 keep the
+order that the transport engine expects, and the abstract check finds no
+pin out of that order or off the side and layer that the specification
+gives (section 7.2). The payload data pins (``pay_tdata``) span 34.560 to
+152.832 um from the west edge of the die.
 
 2.2 Supply pins
 ---------------
@@ -97,10 +94,10 @@ M5 at 0.864 um. Both are open (section 8). The payload data pins span
 VDD and VSS enter from bumps on a 50 um grid centred on the die, seven
 columns by three rows, with VDD and VSS in a checkerboard and VDD at the
 centre (Design Specification, section 7.1). Each bump feeds the M9 straps
-of its net under a 20 um square pad, and the abstract gives each bump as
-one port made of those strap pieces (17 or 18 straps of 0.48 um). The
-following table gives the net of each bump by its centre in um. The
-parent's bump array must match these positions.
+of its net under a 20 um square pad. The abstract of run 28 gives each bump
+as one port made of those strap pieces (17 or 18 straps of 0.48 um), 11 for
+VDD and 10 for VSS. The following table gives the net of each bump by its
+centre in um. The parent's bump array must match these positions.
 
 .. list-table::
    :header-rows: 1
@@ -148,9 +145,10 @@ parent's bump array must match these positions.
 The parent supplies the clocks in the following table. The three are
 asynchronous to each other. In both test modes ``core_clk`` and
 ``fabric_clk`` are held at 0 and every domain runs on ``scan_clk``. The
-mean arrival is that of the rising edge at the block's registers, measured
-with the mode constraints on the extracted layout, and the port budgets of
-section 4 count from it.
+mean arrival is that of the rising edge at the block's registers in layout
+run 28, as the sessions that write the mode constraints measure it with
+the extracted parasitics and all three corners loaded. The port delays of
+the mode constraints count from a register near this arrival.
 
 .. list-table::
    :header-rows: 1
@@ -165,27 +163,33 @@ section 4 count from it.
    * - ``core_clk``
      - 677.9 ps
      - func
-     - 339.5
-     - 252.7
-     - 204.4
+     - 352.7
+     - 260.4
+     - 209.4
    * - ``fabric_clk``
      - 2.0 ns
      - func
-     - 247.8
-     - 179.6
-     - 141.9
+     - 250.6
+     - 186.4
+     - 150.5
    * - ``scan_clk``
      - 2.5 ns
      - capture
-     - 395.0
-     - 294.0
-     - 237.7
+     - 430.3
+     - 316.2
+     - 252.6
    * - ``shift_clk0`` to ``3``
      - 10 ns
      - shift
-     - 393.5 to 397.0
-     - 292.7 to 295.8
-     - 236.6 to 239.4
+     - 428.3 to 432.0
+     - 314.6 to 317.6
+     - 251.1 to 253.9
+
+The sessions that write the timing models load one corner each, and they
+measure lower func arrivals on run 28. They read ``core_clk`` at 341.1,
+252.7 and 203.9 ps and ``fabric_clk`` at 220.9, 168.8 and 139.2 ps at SS,
+TT and FF, and the model readback of section 4.2 counts the budgets from
+these. The difference is open (section 8).
 
 The parent balances its own clock to the neighbouring blocks against these
 arrivals. The Liberty models give the spread of the insertion at the
@@ -222,8 +226,9 @@ The following table gives the time that the parent may take outside the
 block on each path, inputs and outputs alike, as the Design Specification,
 section 9.3 budgets it. Every minimum delay is 0, so the parent may deliver
 inputs right at the clock edge. The block is timed with a
-``BUFx4_ASAP7_75t_L`` driver on every input and a load of 4 fF on the
-stream and request outputs and 10 fF on the others.
+``BUFx4_ASAP7_75t_L`` driver on every input. In func the stream and request
+outputs carry 4 fF and the other outputs 10 fF, and in the test modes every
+output carries 10 fF.
 
 .. list-table::
    :header-rows: 1
@@ -252,10 +257,13 @@ stream and request outputs and 10 fF on the others.
 -----------------
 
 Each Liberty model is written in a session that loads one corner, with the
-SRAMs' typical view at every corner, from the func constraints without
-``set_driving_cell``. The following table gives the model's figures at a
-sharp clock edge. The clock-to-output column is the slowest ``core_clk``
-output, ``seg_tuser[124]`` at SS and ``seg_tuser[116]`` at TT and FF.
+SRAMs' typical view at every corner (derated by 10% at SS and FF), from the
+func constraints without ``set_driving_cell``. The following table gives
+the figures of the models of layout run 28 at a sharp clock edge. The
+insertion is that of the rising edge, from the model's clock tree arcs. The
+clock-to-output column is the slowest ``core_clk`` output at the func load
+of 4 fF, read from the model's tables (``seg_tuser[115]`` at SS and TT and
+``seg_tuser[121]`` at FF). The minimum periods are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -268,31 +276,37 @@ output, ``seg_tuser[124]`` at SS and ``seg_tuser[116]`` at TT and FF.
      - Clock to output (ps)
      - Model over block (ps)
    * - SS
-     - 294.5 to 366.6
-     - 671.0
-     - 767.8
-     - 619.4
-     - 26.1
+     - 301.9 to 376.1
+     - 673.7
+     - 860.9
+     - 645.9
+     - 25.7
    * - TT
-     - 215.1 to 274.3
+     - 217.1 to 277.2
+     - 497.1
+     - 595.5
      - 477.8
-     - 515.8
-     - 456.9
-     - 19.0
+     - 19.5
    * - FF
-     - 167.1 to 222.3
-     - 462.8
-     - 382.3
-     - 366.4
-     - 15.5
+     - 169.3 to 223.4
+     - 453.3
+     - 446.2
+     - 389.0
+     - 14.3
+
+The models carry no arcs for the test ports, the unused inputs
+(``pay_tkeep`` and ``ahb_htrans[0]``) and the outputs that the block ties
+to a constant (31 bits of ``seg_tuser`` and ``dma_data[93]`` to
+``dma_data[95]``).
 
 ``make views`` reads each model back alone, applies the budgets of section
 4.1 from the mean arrival and the constraints' derates at the top, and
 holds it against the block's own timing of the same corner and constraints
-(``txe_model_timing.txt`` in the views folder). The minimum periods agree
-to 0.01 ps. The following table gives the worst slack of each port group
-where it binds, setup at SS and hold at FF, as the block and the model give
-it.
+(``txe_model_timing.txt`` in the views folder). On run 28 the minimum
+periods of model and block agree to 0.01 ps at all three corners. The
+following table gives the worst slack of each port group of run 28 where
+it binds, setup at SS and hold at FF, as the block and the model give it
+with the derates.
 
 .. list-table::
    :header-rows: 1
@@ -304,48 +318,92 @@ it.
      - FF hold, block (ps)
      - FF hold, model (ps)
    * - stream inputs
-     - 45.7
-     - 71.8
-     - 14.0
-     - 29.5
+     - 20.5
+     - 46.2
+     - 9.5
+     - 23.9
    * - stream outputs
-     - 54.2
-     - 63.0
-     - 21.5
-     - 21.9
+     - 42.9
+     - 48.9
+     - 21.8
+     - 25.8
    * - request inputs
-     - 12.2
-     - 38.3
-     - 4.8
-     - 20.3
+     - 22.1
+     - 47.8
+     - 9.5
+     - 23.9
    * - request outputs
-     - 95.5
-     - 104.0
-     - 25.0
-     - 31.5
+     - 87.1
+     - 93.1
+     - 28.9
+     - 32.9
    * - AHB-Lite inputs
-     - 513.8
-     - 530.5
-     - 5.8
-     - 15.2
+     - 445.3
+     - 462.0
+     - 16.1
+     - 26.5
    * - AHB-Lite outputs
-     - 390.3
-     - 387.5
-     - 70.4
-     - 68.9
+     - 386.3
+     - 368.9
+     - 68.8
+     - 67.7
 
-A probe on run 16 wrote the SS model without derates. It gave the same
-clock-to-output arcs and 28.6 ps more setup slack at the request inputs, so
-the model folds the block's derates into its setup and hold arcs but not
-into its clock-to-output arcs. Read at a top without a clock path of the
-block's own for the derates to act on, its input slack is up to 26.1 ps
-larger than the block's at SS and 15.5 ps at FF.
-Until that is closed (section 8) the parent must hold the request inputs
-to the block's figures, which leave 4.8 ps of hold at FF.
+The model's input figures of run 28 do not change when the readback drops
+the derates at the top, and they lie between the block's figures with and
+without derates. At the stream inputs at SS the block has 20.5 ps of setup
+with derates and 69.8 ps without them, and the model has 46.2 ps in both
+readings. A probe on run 16 found that the model folds the block's derates
+into its setup and hold arcs but not into its clock-to-output arcs. That
+probe was not repeated on run 28. Until this is closed (section 8) the
+parent must hold the ports to the block's figures of this table, which
+leave 20.5 ps of setup at SS and 9.5 ps of hold at FF at the stream and
+request inputs.
 
-The flow's own final timing of run 16, with both corners loaded and the
-input drivers of the constraints, read a worst setup slack of -5.12 ps at
-SS, on ``desc_data[1]`` into the intake's port register.
+4.3 Block timing
+----------------
+
+The flow's own final timing of layout run 28 has one session for each mode
+and corner, with the input drivers of the constraints. The following table
+gives its worst slack in ps. No path has negative slack, so every total is
+0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - func
+     - 2.42
+     - 108.13
+     - 157.90
+     - 23.55
+     - 14.40
+     - 8.77
+   * - shift
+     - 1,120.69
+     - 1,158.03
+     - 1,177.24
+     - 11.08
+     - 12.69
+     - 6.72
+   * - capture
+     - 43.49
+     - 171.56
+     - 243.87
+     - 11.88
+     - 11.48
+     - 5.06
+
+The worst func setup path at SS runs from ``desc_data[24]`` into the
+intake's port register ``u_intake.g_fifo[0].word[24]``. The sign-off
+subset run on run 28 read -0.6 ps on the same path (Layouts of the lane
+overlap change, section 5), which is open (section 8).
 
 5 Power and IR drop
 ===================
@@ -353,9 +411,11 @@ SS, on ``desc_data[1]`` into the intake's port register.
 5.1 Power
 ---------
 
-The following table gives the power of each mode at TT, 0.70 V. Every
-figure is an estimate, because the SRAM models are typical-only and carry
-no real access energy. Capture has not been measured.
+The following table gives the power of each mode of layout run 28 at TT,
+0.70 V. The figures come from the sign-off run of run 28 and from the own
+IR check run after it on the same layout. Every figure is an estimate, because the SRAM models
+are typical-only and carry no real access energy. Capture is not among the
+cases.
 
 .. list-table::
    :header-rows: 1
@@ -366,17 +426,17 @@ no real access energy. Capture has not been measured.
      - Macros (mW)
      - Run
    * - func, the workload's heavy window, macros as sign-off charges them
-     - 40.7
-     - 92.2
-     - sign-off run full16
+     - 49.5
+     - 103.9
+     - sign-off run of run 28
    * - func, 0.2 toggles a cycle, macros at the specification's figures
-     - 69.2
+     - 69.4
      - 36.8
-     - own IR check, checks16
+     - own IR check of run 28
    * - full scan shift, macros clocked but not accessed
-     - 38.0
-     - 9.5
-     - own IR check, checks16
+     - 37.8
+     - 9.4
+     - own IR check of run 28
 
 5.2 IR drop
 -----------
@@ -384,9 +444,9 @@ no real access energy. Capture has not been measured.
 The limit is a static drop of 3% of the supply per rail at 1.25 times the
 heaviest load, which is 16.8 mV at the load itself. The drop covers the path
 from the bump pads to the cells, and the package and bumps are the parent's
-to budget. The following table gives the worst drop of each rail, as
-``make views`` copies it into the ``ir`` folder of the views with the
-report lines of both runs and a map of each case.
+to budget. The following table gives the worst drop of each rail of layout
+run 28, as ``views-ir`` copies it into the ``ir`` folder of the views with
+the report lines of both runs and a map of each case.
 
 .. list-table::
    :header-rows: 1
@@ -399,31 +459,30 @@ report lines of both runs and a map of each case.
      - Run and map
    * - workload heavy window
      - VDD
-     - 14.73
-     - 2.63
-     - sign-off run full16, ``ir_heavy_vdd.png``
+     - 17.71
+     - 3.16 (over 3)
+     - sign-off run of run 28, ``ir_heavy_vdd.png``
    * - workload heavy window
      - VSS
-     - 13.39
-     - 2.39
-     - sign-off run full16, ``ir_heavy_vss.png``
+     - 16.45
+     - 2.94
+     - sign-off run of run 28, ``ir_heavy_vss.png``
    * - full scan shift
      - VDD
-     - 2.56
-     - 0.46
-     - own IR check, checks16, ``ir_shift_vdd.png``
+     - 2.50
+     - 0.45
+     - own IR check of run 28, ``ir_shift_vdd.png``
    * - full scan shift
      - VSS
-     - 2.89
-     - 0.52
-     - own IR check, checks16, ``ir_shift_vss.png``
+     - 2.74
+     - 0.49
+     - own IR check of run 28, ``ir_shift_vss.png``
 
-The heavy-window VDD drop peaks over the FIFO row at (71.0, 153.9) um, on
-``u_payq.slice[2].u_rf.u_mem``, where sign-off charges each macro its
-full-rate figure and the Liberty clock energy. Each map gives the worst
-drop in every 2 um square, white at 0, yellow at 8.4 mV and red at
-16.8 mV, with a blue cross on the worst point. The south macro row holds no
-cells and shows grey.
+Sign-off charges each macro its full-rate figure and the Liberty clock
+energy. Each map gives the worst drop in every 2 um square, white at 0,
+yellow at 8.4 mV, red at 16.8 mV and dark red above it, with a blue cross on
+the worst point. Squares without a cell pin, such as the south macro row,
+show grey.
 
 6 Test
 ======
@@ -447,11 +506,12 @@ Specification, sections 4.4, 4.5 and 5):
 3. In shift ``scan_en`` is 1. Counting the first ``scan_clk`` edge with
    ``scan_en`` at 1 as edge 1, group g is clocked on edges 4k+g+1, so the
    groups pulse in the order 0, 1, 2, 3 and a chain of N flops loads in 4N
-   edges. A load lasts 4 times the longest chain, 5,668 edges, and shorter
-   chains take leading bits that fall out.
-4. Capture is exactly one ``scan_clk`` edge with ``scan_en`` at 0. It
-   clocks every group at once and clears the counter, so the next load
-   starts at group 0 without another clearing edge.
+   edges. A load of run 28 lasts 4 times the longest chain (1,417 flops),
+   which is 5,668 edges, and shorter chains take leading bits that fall
+   out.
+4. Capture is one ``scan_clk`` edge with ``scan_en`` at 0. It clocks every
+   group at once and clears the counter, so the next load starts at group 0
+   without another clearing edge.
 5. ``core_rst_n`` and ``fabric_rst_n`` are held steady through shift.
 
 The following table gives the port timing of both test modes, as the
@@ -488,43 +548,139 @@ delay of 5 ns leaves the tester 5 ns before the group's next edge.
 6.2 Chains
 ----------
 
-The following table gives the chains of layout run 16. The inversion is
-1 where ``scan_out`` carries the complement of the bit shifted in. Chain
-15 holds the only lockup latch, ``scan_lockup_15_1021``, between bits 1020
-and 1021, where it passes from the core tree to the fabric tree.
+The following table gives the 16 chains of layout run 28, as
+``txe_scan_chains.txt`` in the views folder defines them. The inversion is
+1 where ``scan_out`` carries the complement of the bit shifted in.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 24 22 22
+   :widths: 10 16 18 10 18 14 14
 
-   * - Chains
+   * - Chain
+     - Scan input
+     - Scan output
      - Group
      - Shift clock
-     - Flops each
+     - Flops
      - Inversion
-   * - 0 to 3
+   * - 0
+     - ``scan_in[0]``
+     - ``scan_out[0]``
      - 0
      - ``shift_clk0``
-     - 1,371
+     - 1,407
      - 1
-   * - 4 to 7
+   * - 1
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+     - 0
+     - ``shift_clk0``
+     - 1,408
+     - 0
+   * - 2
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+     - 0
+     - ``shift_clk0``
+     - 1,407
+     - 1
+   * - 3
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+     - 0
+     - ``shift_clk0``
+     - 1,408
+     - 0
+   * - 4
+     - ``scan_in[4]``
+     - ``scan_out[4]``
      - 1
      - ``shift_clk1``
-     - 1,392, 1,393, 1,393, 1,393
-     - 0, 1, 1, 1
-   * - 8 to 11
+     - 1,393
+     - 1
+   * - 5
+     - ``scan_in[5]``
+     - ``scan_out[5]``
+     - 1
+     - ``shift_clk1``
+     - 1,393
+     - 1
+   * - 6
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+     - 1
+     - ``shift_clk1``
+     - 1,393
+     - 1
+   * - 7
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+     - 1
+     - ``shift_clk1``
+     - 1,393
+     - 1
+   * - 8
+     - ``scan_in[8]``
+     - ``scan_out[8]``
      - 2
      - ``shift_clk2``
-     - 1,416, 1,416, 1,416, 1,417
-     - 0, 0, 0, 1
-   * - 12 to 15
+     - 1,416
+     - 0
+   * - 9
+     - ``scan_in[9]``
+     - ``scan_out[9]``
+     - 2
+     - ``shift_clk2``
+     - 1,416
+     - 0
+   * - 10
+     - ``scan_in[10]``
+     - ``scan_out[10]``
+     - 2
+     - ``shift_clk2``
+     - 1,416
+     - 0
+   * - 11
+     - ``scan_in[11]``
+     - ``scan_out[11]``
+     - 2
+     - ``shift_clk2``
+     - 1,417
+     - 1
+   * - 12
+     - ``scan_in[12]``
+     - ``scan_out[12]``
      - 3
      - ``shift_clk3``
-     - 1,360
+     - 1,396
      - 0
+   * - 13
+     - ``scan_in[13]``
+     - ``scan_out[13]``
+     - 3
+     - ``shift_clk3``
+     - 1,396
+     - 0
+   * - 14
+     - ``scan_in[14]``
+     - ``scan_out[14]``
+     - 3
+     - ``shift_clk3``
+     - 1,396
+     - 0
+   * - 15
+     - ``scan_in[15]``
+     - ``scan_out[15]``
+     - 3
+     - ``shift_clk3``
+     - 1,397
+     - 1
 
-All 22,160 scan flops are in the chains. The reset synchronizers, the
-shift-phase counter, the lockup latch and the SRAM arrays are outside them
+All 22,452 scan flops of run 28 are in the chains, and every one has its
+scan enable reached from ``scan_en``. Chain 15 holds the only lockup latch,
+``scan_lockup_15_1058``, between bits 1057 and 1058, where it passes from
+the core tree to the fabric tree. The reset synchronizers, the shift-phase
+counter, the lockup latch and the SRAM arrays are outside the chains
 (Design Specification, section 5.2).
 
 6.3 Definitions file
@@ -578,56 +734,103 @@ the first edge of an unload, and the next lower bit after each edge.
 7.1 Files
 ---------
 
-``make views PNR_DIR=FOLDER`` writes the files in the following table into
-``FOLDER/views`` from the routed database of that layout run. It reads the
-layout's files and never makes them, so a copy of a run's final files
-serves. The sign-off run and the own checks whose IR results are copied are
-named by ``VIEWS_SIGNOFF`` and ``CHECK_DIR``.
+``make views PNR_DIR=FOLDER`` writes the views into ``FOLDER/views`` from
+the routed database of that layout run. It reads the layout's files and
+never makes them, so a copy of a run's final files serves. The abstract,
+the supply netlist, the parasitics, the models and the mode constraints
+are each written by a session of the router that loads the routed
+database. The ``work`` folder of the views holds the sessions' logs, the
+block's own figures and the result of each check.
+The following table gives the views of layout run 28 with their sizes in
+the build of ``make signoff``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 22 14 64
 
    * - File
+     - Size (bytes)
      - Content and how it is made
    * - ``txe.gds``
-     - copy of the merged layout
+     - 179,411,704
+     - copy of the merged layout. The SRAM macros stand in it as their
+       LEF outlines, because the kit has no layout for them
    * - ``txe.v``
+     - 28,328,567
      - copy of the routed netlist, without supplies, for timing
    * - ``txe_pg.v``
+     - 40,533,659
      - netlist with VDD and VSS on every instance, taps, fill and decap
        included, for LVS and power analysis, written from the database
    * - ``txe.lef``
-     - abstract with the signal pins of section 2.1, a VDD or VSS port at
-       each bump (section 2.2) and M1 to M9 blocked over the die
-   * - ``txe_ss.lib``, ``txe_tt.lib``, ``txe_ff.lib``
-     - func timing model of each corner (section 4.2), marked in its header
-       as an estimate
-   * - ``txe_ss.spef``, ``txe_tt.spef``, ``txe_ff.spef``
-     - parasitics of the routed block. The kit has one RC model, so the
-       three hold the same values under a comment that names the corner
-   * - ``txe_func.sdc``, ``txe_shift.sdc``, ``txe_capture.sdc``
-     - mode constraints as plain SDC, written from the mode's own file after
-       the clock tree with the extracted parasitics and all three corners
-       loaded. Every port delay names its reference register, chosen
-       nearest the mean arrival at SS, TT and FF, and the shift ports carry
+     - 297,066
+     - abstract with the signal pins of section 2.1, one VDD or VSS port at
+       each bump made of the M9 strap pieces under its pad (section 2.2),
+       and every layer in use blocked over the die
+   * - ``txe_ss.lib``
+     - 4,332,479
+     - func timing model of SS (section 4.2), marked in its header as an
+       estimate. One session per corner writes it from that corner's
+       parasitics and the func constraints without ``set_driving_cell``,
+       and writes the block's own figures beside it for the readback
+   * - ``txe_tt.lib``
+     - 4,315,819
+     - func timing model of TT, made as the SS model
+   * - ``txe_ff.lib``
+     - 4,318,420
+     - func timing model of FF, made as the SS model
+   * - ``txe_ss.spef``
+     - 192,290,642
+     - parasitics of the routed block, extracted with the kit's only RC
+       model. The three files hold the same values under a comment that
+       names the corner
+   * - ``txe_tt.spef``
+     - 192,290,720
+     - parasitics, as ``txe_ss.spef``
+   * - ``txe_ff.spef``
+     - 192,290,715
+     - parasitics, as ``txe_ss.spef``
+   * - ``txe_func.sdc``
+     - 786,788
+     - func constraints as plain SDC. A session with all three corners
+       and the extracted parasitics reads the mode's own file after the
+       clock tree and writes it out, so every port delay names its
+       reference register, chosen nearest the mean arrival at SS, TT and
+       FF, and loops are unrolled
+   * - ``txe_shift.sdc``
+     - 863,263
+     - shift constraints, made as the func file. The shift ports carry
        their group's clock
+   * - ``txe_capture.sdc``
+     - 794,586
+     - capture constraints, made as the func file
    * - ``txe_scan_chains.txt``
-     - scan chain definitions (section 6.3), traced from each scan input
-       back through buffers, hold cells and inverters
+     - 1,632,557
+     - scan chain definitions (section 6.3). A session traces the scan
+       input, enable and clock of every scan cell, lockup latch and output
+       gate back through buffers, hold cells and inverters, and a script
+       builds the chains from those links with the clock arrivals of the
+       shift and capture sessions
    * - ``txe_model_timing.txt``
+     - 7,047
      - the models read back against the block (section 4.2)
    * - ``ir/``
-     - IR report lines, table and maps of section 5.2
+     - 52 kB
+     - IR report lines, table and maps of section 5.2, copied by
+       ``views-ir`` at the end of ``make signoff``
 
 7.2 Readbacks and checks
 ------------------------
 
-After the files are written, ``make views`` runs the checks in the
-following table and fails where any of them fails. ``make views-bad`` runs
-each on its bad case in ``tests/cases/views_*`` and passes only where the
-check fails on it by a finding. Each check writes ``verdict pass``,
-``miss`` or ``error``, and one that cannot run fails.
+After the files are written, ``make views`` runs the first four checks in
+the following table and fails where any of them fails. ``make signoff``
+runs ``views-ir`` last, after the sign-off run and the own checks whose
+IR results it copies (named by ``VIEWS_SIGNOFF`` and ``CHECK_DIR``). Each
+check writes ``verdict pass``, ``miss`` or ``error``, and one that cannot
+run fails. ``make views-bad`` runs the first four on their bad cases in
+``tests/cases/views_*`` and passes only where each fails on its case by a
+finding, and ``make views-ir-bad`` does the same for ``views-ir``. The
+bad cases were not run on the views of run 28.
 
 .. list-table::
    :header-rows: 1
@@ -635,21 +838,20 @@ check fails on it by a finding. Each check writes ``verdict pass``,
 
    * - Target
      - What is held against what
-     - Run 16
+     - Run 28
      - Bad case
    * - ``views-lef``
      - the abstract, read back alone, against the routed DEF (name, edge,
        order, layer, shape and direction of every pin, supply ports on
        their straps and bumps, M1 to M9 blocked) and against the
        specification's sides, layers and north order
-     - fails on the specification only (section 2.1), no difference from
-       the layout
+     - passes, with no difference from the layout or the specification
      - two north pins swapped
    * - ``views-liberty``
      - each model read alone against the block at its corner, for the same
        minimum period and no port check met in the model and missed in the
        block
-     - passes
+     - passes, with the model up to 25.7 ps over the block (section 4.2)
      - a minimum period of 600 ps
    * - ``views-sdc``
      - no ``source``, ``proc``, loop, ``if`` or ``set`` in the mode files,
@@ -662,35 +864,53 @@ check fails on it by a finding. Each check writes ``verdict pass``,
      - the definitions, read as a tester reads them, against the chain file
        of the scan shift simulation (cells, order, groups, inversion), and
        the chain rules of Design Specification, section 5.1
-     - passes
+     - passes, 22,452 flops and no chain differing
      - two flops of chain 3 swapped
    * - ``views-ir``
      - the sign-off run and the own IR check judged this layout, and every
        drop at 1.25 times the load is within 3%
-     - passes
+     - miss: heavy-window VDD 3.16 % against 3 %
      - another layout
-
-On one core ``make views`` took 9.5 minutes on run 16 from an empty views
-folder, most of it the sessions of the mode constraints and the timing
-models.
 
 8 Open items
 ============
 
-The design is not yet signed off, and the following are open.
+The design is not yet signed off. The following items of layout run 28 are
+open.
 
-- The north pins of layout run 16 are not in the specified order, and the
-  south pins are on M3 where the specification gives M5 (section 2.1).
-  ``make views`` fails on this until the pin placement or the specification
-  changes.
-- The timing models read up to 26.1 ps more input slack than the block at
-  SS, and 15.5 ps more hold at FF (section 4.2). A probe on run 16 that
-  also derated the parent's clock path to the mean arrival left 9.5 ps at
-  SS and 5.5 ps at FF, whose cause was not found.
-- ``make signoff`` makes the views before its sign-off run, so on a new
-  layout ``views-ir`` fails until that run and the own IR check exist.
-- The power and IR figures rest on the typical-only SRAM models and are
-  estimates. Capture power is not measured.
-- LANES is 2, so the egress gives 800 beats in 1,000 cycles of 256-byte
-  segments, below the rate of Interface Specification, section 12 for
-  four lanes.
+- The sign-off run of run 28 missed func setup at SS by 0.6 ps on
+  the input path from ``desc_data[24]`` to
+  ``u_intake.g_fifo[0].word[24]``, where the flow's own timing reads
+  +2.42 ps (section 4.3). Hold repair put five delay cells (224 ps at SS)
+  on the path over four stages, where the extracted layout needs about
+  40 ps of delay. Mending input hold on the global routes alone (run 27)
+  and keeping 5 ps of setup in repair (runs 29 and 30) each ended worse
+  (Layouts of the lane overlap change, sections 4 and 5).
+- The same run found three pins over the 150 ps slew limit at SS in every
+  mode (worst 170 ps). They lie on two nets from delay cells above the
+  FIFO macros to loads below them. The routed ECO's buffer could stand
+  only at the far edge of the macros, and the near edge had no room.
+- ``seg_tready`` meets logic without a port buffer, because setup repair at
+  placement replaced its buffer. The SS model gives the pin 11.4 fF, where
+  the median input has 1.2 fF. A buffer put back at the pin in the routed
+  ECO cost 22.6 ps of func setup at SS (run 31).
+- The timing models read up to 25.7 ps more port slack than the block at
+  SS, 19.5 ps at TT and 14.3 ps at FF (section 4.2). ``views-liberty``
+  passes on run 28 because it fails only where the model meets a check
+  that the block misses, so it does not catch this margin. The parent must
+  use the block's figures.
+- The func clock arrivals that the mode constraint sessions measure with
+  three corners loaded exceed those of the model sessions, which load one
+  corner, by 11.6 ps for ``core_clk`` and 29.7 ps for ``fabric_clk`` at SS
+  (section 3.1). The difference was found in the views' figures of run 28,
+  and its cause has not been looked into.
+- The static VDD drop of the heavy window is 2.53 % in the sign-off run,
+  against its 2.4 %, and 3.16 % at 1.25 times the load in ``views-ir``,
+  against 3 %, at a payload FIFO macro (section 5.2). The heavy window's
+  power rose from 132.9 mW on run 16 to 153.4 mW. The grid has not been
+  changed for it. The power and IR figures rest on the typical-only SRAM
+  models and are estimates. Capture power is not measured.
+- The shift-phase counter's clock pins see 64.5 ps of slew at TT in shift
+  and capture mode, against sign-off's 60 ps.
+- The bad cases of the view checks were not run on the views of run 28
+  (section 7.2).
