@@ -141,13 +141,21 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # at half the pitch. The FIFO row, at over ten times the density of the
 # band, takes wide M5 and dense M7 over its macros; the south row, with
 # few horizontal signals, takes dense M6.
+# The FIFO row lies halfway between two VDD bumps of the top row and as
+# far between two VSS bumps, so its current crosses 45 to 60 um of grid
+# sideways: layout run 28 dropped 2.53 % there at 153 mW. M7, with 8 %
+# of its tracks in use, is twice as dense as before, and M6 in the band a
+# third denser; M6 at twice the density left global routing short of
+# tracks in the band (runs 33 and 35). Over the FIFO row's columns M5 is
+# doubled too, which feeds the rails of the register strip above the
+# macros, where the FIFO grid ends.
 #                   layer  width  pitch
 set base_straps    {M5     0.408  5.376
-                    M7     0.544  6.400
+                    M7     0.544  2.560
                     M8     0.480  1.120
                     M9     0.480  1.120}
 set south_m6       {M6     0.544  2.688}
-set band_m6        {M6     0.416  6.400}
+set band_m6        {M6     0.416  4.800}
 set fifo_straps    {M5     0.984  3.264
                     M7     0.544  1.280}
 
@@ -157,6 +165,13 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 foreach {layer width pitch} $base_straps {
   add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch -offset [expr {$pitch / 4.0}]
 }
+
+# M5 over the FIFO row's columns: a second set between the base straps
+lassign $base_straps layer width pitch
+set first [expr {int(($fifo_left - $core_left) / $pitch)}]
+set last  [expr {int(ceil(($fifo_right - $core_left) / $pitch))}]
+add_pdn_stripe -grid core -layer $layer -width $width -pitch $pitch \
+  -offset [expr {$pitch / 2.0 + $pitch * $first}] -number_of_straps [expr {$last - $first}]
 
 # M6 by region, a whole number of pitches each side of the band's edge
 foreach {straps bottom top} [list $south_m6 $core_bottom $lanes_bottom $band_m6 $lanes_bottom $core_top] {
