@@ -27,6 +27,24 @@ foreach {name dx dy} {u_test.u_core_mux.u_select       0.0  0.0
   $inst setLocation [ord::microns_to_dbu [expr {$centre_x + $dx}]] [ord::microns_to_dbu [expr {$centre_y + $dy}]]
   $inst setPlacementStatus PLACED
 }
+
+# The shift-phase counter's registers are the only registers clocked
+# straight from scan_clk, whose trunk ends at the muxes: beside them. Left
+# where their decode drew them (run 28: 95 um away), their clock wire
+# reached 64.5 ps of slew in the test modes.
+set phase_registers {}
+foreach iterm [[$block findNet scan_clk] getITerms] {
+  if {[[$iterm getMTerm] getName] eq "CLK"} {
+    lappend phase_registers [$iterm getInst]
+  }
+}
+if {[llength $phase_registers] != 2} {
+  error "Found [llength $phase_registers] registers on scan_clk, expected the two of the shift-phase counter"
+}
+foreach inst $phase_registers dy {0.0 0.27} {
+  $inst setLocation [ord::microns_to_dbu [expr {$centre_x - 6.0}]] [ord::microns_to_dbu [expr {$centre_y + $dy}]]
+  $inst setPlacementStatus PLACED
+}
 detailed_placement
 foreach name {u_test.u_core_mux.u_select u_test.u_fabric_mux.u_select} {
   [$block findInst $name] setPlacementStatus FIRM
