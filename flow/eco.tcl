@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-#  eco.tcl   Hold cells, slew buffers and rerouting after routing
+#  eco.tcl   Hold cells in and out, slew buffers, rerouting after routing
 # ------------------------------------------------------------------
 
 source [file dirname [info script]]/setup.tcl
@@ -80,6 +80,162 @@ foreach entry $left_out {
 }
 
 # ------------------------------------------------------------------
+#  Hold cells on late paths
+# ------------------------------------------------------------------
+
+# Each stage repairs hold on its own estimate, and on input paths the
+# stages stacked delay cells that the extracted layout does not need: in
+# layout run 34 two cells put 270 ps at SS on pay_tdata[170], whose hold
+# at FF still had 84 ps to spare. A hold cell on a path with less setup
+# slack than the ECO keeps comes out when every session keeps the hold
+# margin without its delay.
+set cell_setup  [dict create]
+set cell_gain   [dict create]
+set cell_timing [dict create]
+foreach file [glob $build_dir/eco_holdcells_*.txt] {
+  set session [file rootname [file tail $file]]
+  set input [open $file]
+  while {[gets $input line] >= 0} {
+    if {[string match "#*" $line]} {
+      continue
+    }
+    if {[llength $line] != 5} {
+      error "$file: unparsed line: $line"
+    }
+    lassign $line cell hold_slack setup_slack delay_min delay_max
+    foreach value [lrange $line 1 end] {
+      if {![string is double -strict $value]} {
+        error "$file: unparsed line: $line"
+      }
+    }
+    dict lappend cell_timing $cell [list $session $hold_slack $delay_min]
+    if {![dict exists $cell_setup $cell] || $setup_slack < [dict get $cell_setup $cell]} {
+      dict set cell_setup $cell $setup_slack
+    }
+    if {![dict exists $cell_gain $cell] || $delay_max > [dict get $cell_gain $cell]} {
+      dict set cell_gain $cell $delay_max
+    }
+  }
+  close $input
+}
+set late {}
+dict for {cell setup_slack} $cell_setup {
+  if {$setup_slack < $eco_setup_keep} {
+    lappend late [list $cell $setup_slack [dict get $cell_gain $cell]]
+  }
+}
+# Hold cells joined through buffers, inverters and other hold cells lie
+# on one path: a cell taken out is charged to all of them. Slack alone
+# did not tell them apart in run 38, where four of five cells before one
+# input register came out, a buffer among them, and hold missed by 11 ps.
+set chain_of [dict create]
+proc chain_root {cell} {
+  while {[dict get $::chain_of $cell] ne $cell} {
+    set cell [dict get $::chain_of $cell]
+  }
+  return $cell
+}
+proc buffer_like {inst} {
+  regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]
+}
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+foreach cell [dict keys $cell_timing] {
+  dict set chain_of $cell $cell
+}
+foreach cell [dict keys $cell_timing] {
+  set inst [sta::sta_to_db_inst [get_cells $cell]]
+  set found {}
+  # Back through the buffers before it
+  set driver $inst
+  while {1} {
+    set net [[$driver findITerm A] getNet]
+    set next NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq "NULL" || ![buffer_like $next] || [$next findITerm A] eq "NULL"} {
+      break
+    }
+    lappend found $next
+    set driver $next
+  }
+  # And on through the buffers after it
+  set frontier [list $inst]
+  while {[llength $frontier] > 0} {
+    set next_frontier {}
+    foreach driver $frontier {
+      set net [output_net $driver]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        if {$load ne $driver && [$iterm isInputSignal] && [buffer_like $load] && [lsearch -exact $found $load] < 0} {
+          lappend found $load
+          lappend next_frontier $load
+        }
+      }
+    }
+    set frontier $next_frontier
+  }
+  foreach other $found {
+    set other_name [get_full_name [sta::db_inst_to_sta $other]]
+    if {[dict exists $chain_of $other_name]} {
+      dict set chain_of [chain_root $other_name] [chain_root $cell]
+    }
+  }
+}
+
+# The latest paths first, and on each the slowest cell first (lsort
+# keeps the order of equal keys)
+set late [lsort -real -decreasing -index 2 $late]
+set late [lsort -real -index 1 $late]
+set hold_out {}
+set hold_kept {}
+set charged [dict create]
+foreach entry $late {
+  lassign $entry cell setup_slack gain
+  set fits 1
+  set chain [chain_root $cell]
+  foreach timing [dict get $cell_timing $cell] {
+    lassign $timing session hold_slack delay_min
+    set key "$session $chain"
+    set spent [expr {[dict exists $charged $key] ? [dict get $charged $key] : 0.0}]
+    if {$hold_slack - $spent - $delay_min < $eco_hold_margin} {
+      set fits 0
+      break
+    }
+  }
+  if {!$fits} {
+    lappend hold_kept "$cell setup $setup_slack"
+    continue
+  }
+  foreach timing [dict get $cell_timing $cell] {
+    lassign $timing session hold_slack delay_min
+    set key "$session $chain"
+    set spent [expr {[dict exists $charged $key] ? [dict get $charged $key] : 0.0}]
+    dict set charged $key [expr {$spent + $delay_min}]
+  }
+  lappend hold_out $cell
+}
+puts "ECO hold cells out: [llength $late] on paths under $eco_setup_keep ps of setup, [llength $hold_out] taken out, [llength $hold_kept] kept for hold"
+foreach cell $hold_out {
+  puts "  taken out: $cell, [format %.1f [dict get $cell_gain $cell]] ps at most, setup [dict get $cell_setup $cell]"
+}
+foreach entry $hold_kept {
+  puts "  kept: $entry"
+}
+
+# ------------------------------------------------------------------
 #  Pins over the slew limit
 # ------------------------------------------------------------------
 
@@ -120,20 +276,43 @@ foreach file [glob $build_dir/eco_slew_*.txt] {
 # delay cell at SS, and the setup slack must keep the ECO's share.
 set slew_edits {}
 set slew_short {}
+set slew_clock {}
 dict for {driver setup_slack} $slew_setup {
+  # A hold cell taken out leaves its pins to the next timing
+  if {[lsearch -exact $hold_out $driver] >= 0} {
+    continue
+  }
+  # A buffer on a clock net would add its delay to one branch of the
+  # tree (run 32: 104 ps, and hold missed by 18 ps): those stay listed
+  set output_net [get_nets -of_objects [get_pins -of_objects [get_cells $driver] -filter "direction == output"]]
+  if {[[sta::sta_to_db_net $output_net] getSigType] eq "CLOCK"} {
+    lappend slew_clock $driver
+    continue
+  }
   if {$setup_slack - $eco_cell_slow < $eco_setup_keep} {
     lappend slew_short "$driver setup $setup_slack"
     continue
   }
   if {[dict exists $slew_loads $driver]} {
-    set pins [dict keys [dict get $slew_loads $driver]]
+    set pins {}
+    foreach pin [dict keys [dict get $slew_loads $driver]] {
+      if {[lsearch -exact $hold_out [file dirname $pin]] < 0} {
+        lappend pins $pin
+      }
+    }
+    if {[llength $pins] == 0} {
+      continue
+    }
   } else {
     set output [get_pins [dict get $slew_outputs $driver]]
     set pins [get_full_name [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]]
   }
   lappend slew_edits $driver $pins
 }
-puts "ECO slew: [dict size $slew_setup] drivers of pins over $slew_limit ps, [expr {[llength $slew_edits] / 2}] buffered, [llength $slew_short] short of room"
+puts "ECO slew: [dict size $slew_setup] drivers of pins over $slew_limit ps, [expr {[llength $slew_edits] / 2}] buffered, [llength $slew_short] short of room, [llength $slew_clock] on clock nets"
+foreach driver $slew_clock {
+  puts "  clock net: $driver"
+}
 foreach entry $slew_short {
   puts "  short of room: $entry"
 }
@@ -157,6 +336,28 @@ puts "ECO nets: [llength $drc_nets] $drc_nets"
 
 remove_fillers
 global_route -start_incremental
+
+# Hold cells out: their loads go back to their input net
+set hold_out_nets {}
+foreach cell $hold_out {
+  set inst [sta::sta_to_db_inst [get_cells $cell]]
+  set input_net  [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    set load [$iterm getInst]
+    if {$load ne $inst} {
+      # A kept port buffer stays kept
+      set kept [$load isDoNotTouch]
+      $load setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $input_net
+      $load setDoNotTouch $kept
+    }
+  }
+  lappend hold_out_nets [$input_net getName]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
 
 set before {}
 foreach inst [$block getInsts] {
@@ -281,6 +482,11 @@ foreach name $drc_nets {
 foreach name [lsort -unique $taken_out_nets] {
   if {[$block findNet $name] ne "NULL"} {
     dict set rerouted $name taken_out
+  }
+}
+foreach name [lsort -unique $hold_out_nets] {
+  if {[$block findNet $name] ne "NULL"} {
+    dict set rerouted $name hold_cell_out
   }
 }
 foreach inst $added {

@@ -61,6 +61,56 @@ file rename -force $build_dir/eco_setup_${mode}_$corner.txt.tmp $build_dir/eco_s
 puts "ECO setup: [llength $paths] endpoints under $eco_setup_listed ps in $mode at the $corner corner"
 
 # ------------------------------------------------------------------
+#  Hold cells
+# ------------------------------------------------------------------
+
+# Each hold cell's least hold and setup slack and its own delay, so that
+# the ECO can take out those that sit on a late path with hold to spare
+proc pin_arrival {pin kind} {
+  set values {}
+  foreach edge {rise fall} {
+    set value [get_property $pin arrival_${kind}_$edge]
+    if {[string is double -strict $value] && abs($value) < 1e6} {
+      lappend values $value
+    }
+  }
+  return $values
+}
+set hold_masters [join [lmap pattern $hold_cells {string map {* .*} $pattern}] |]
+set output [open $build_dir/eco_holdcells_${mode}_$corner.txt.tmp w]
+puts $output "# cell hold_slack_ps setup_slack_ps delay_min_ps delay_max_ps, $mode at the $corner corner"
+set count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp "^($hold_masters)\$" [[$inst getMaster] getName]]} {
+    continue
+  }
+  set name [$inst getName]
+  set cell [get_cells [string map {\\ {}} $name]]
+  set input  [get_pins -of_objects $cell -filter "direction == input"]
+  set output_pin [get_pins -of_objects $cell -filter "direction == output"]
+  set hold_slack  [get_property $output_pin slack_min]
+  set setup_slack [get_property $output_pin slack_max]
+  set in_min  [pin_arrival $input min]
+  set out_min [pin_arrival $output_pin min]
+  set in_max  [pin_arrival $input max]
+  set out_max [pin_arrival $output_pin max]
+  # A cell that no path of this mode passes stays out of the list
+  if {![string is double -strict $hold_slack] || abs($hold_slack) > 1e6 || [llength $in_min] == 0 || [llength $out_min] == 0} {
+    continue
+  }
+  if {![string is double -strict $setup_slack] || abs($setup_slack) > 1e6} {
+    set setup_slack 1e6
+  }
+  set delay_min [expr {[tcl::mathfunc::min {*}$out_min] - [tcl::mathfunc::min {*}$in_min]}]
+  set delay_max [expr {[tcl::mathfunc::max {*}$out_max] - [tcl::mathfunc::max {*}$in_max]}]
+  puts $output [format "%s %.2f %.2f %.2f %.2f" [get_full_name $cell] $hold_slack $setup_slack $delay_min $delay_max]
+  incr count
+}
+close $output
+file rename -force $build_dir/eco_holdcells_${mode}_$corner.txt.tmp $build_dir/eco_holdcells_${mode}_$corner.txt
+puts "ECO hold cells: $count timed in $mode at the $corner corner"
+
+# ------------------------------------------------------------------
 #  Pins over a tightened slew limit
 # ------------------------------------------------------------------
 

@@ -36,8 +36,8 @@ endef
 #   8_capture        7_cts, capture constraints, test-mode balance, hold
 #   9_shift          8_capture, shift constraints, hold
 #   10_route         9_shift, constraints, routing
-#   eco_hold         10_route, hold of each mode and corner, extracted
-#   11_eco           10_route, eco_hold, hold cells and rerouting
+#   eco_hold         10_route, hold, setup, slew and hold cells of each mode and corner, extracted
+#   11_eco           10_route, eco_hold, hold cells in and out, slew buffers, rerouting
 #   txe_final        11_eco, constraints, final reports
 
 $(PNR_DIR)/1_floorplan.sha1: $(PNR_NETLIST) FORCE
@@ -118,16 +118,17 @@ ECO_CORNERS := slow typical fast
 ECO_HOLD     = $(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS),$(PNR_DIR)/eco_hold_$(mode)_$(corner).txt))
 ECO_SLEW     = $(subst eco_hold_,eco_slew_,$(ECO_HOLD))
 ECO_SETUP    = $(subst eco_hold_,eco_setup_,$(ECO_HOLD))
+ECO_CELLS    = $(subst eco_hold_,eco_holdcells_,$(ECO_HOLD))
 
 $(PNR_DIR)/eco_hold.sha1: $(PNR_DIR)/10_route.odb FORCE
 	$(call stamp,$(call hash,$< $(PNR_SETUP) flow/eco_hold.tcl constraints/txe_func.sdc constraints/txe_capture.sdc constraints/txe_shift.sdc))
-$(ECO_HOLD) $(ECO_SLEW) $(ECO_SETUP) &: $(PNR_DIR)/eco_hold.sha1
-	@rm -f $(ECO_HOLD) $(ECO_SLEW) $(ECO_SETUP)
-	$(call mode_corner_sessions,eco_hold,eco_hold.tcl,$(ECO_HOLD) $(ECO_SLEW) $(ECO_SETUP))
+$(ECO_HOLD) $(ECO_SLEW) $(ECO_SETUP) $(ECO_CELLS) &: $(PNR_DIR)/eco_hold.sha1
+	@rm -f $(ECO_HOLD) $(ECO_SLEW) $(ECO_SETUP) $(ECO_CELLS)
+	$(call mode_corner_sessions,eco_hold,eco_hold.tcl,$(ECO_HOLD) $(ECO_SLEW) $(ECO_SETUP) $(ECO_CELLS))
 	@grep -h '^ECO hold\|^ECO slew\|^ECO setup' $(PNR_DIR)/eco_hold_*.log
 
-$(PNR_DIR)/11_eco.sha1: $(PNR_DIR)/10_route.odb $(ECO_HOLD) $(ECO_SLEW) $(ECO_SETUP) FORCE
-	$(call stamp,$(call hash,$< $(ECO_HOLD) $(ECO_SLEW) $(ECO_SETUP) $(PNR_SDC) $(PNR_SETUP) flow/clocks.tcl flow/eco.tcl))
+$(PNR_DIR)/11_eco.sha1: $(PNR_DIR)/10_route.odb $(ECO_HOLD) $(ECO_SLEW) $(ECO_SETUP) $(ECO_CELLS) FORCE
+	$(call stamp,$(call hash,$< $(ECO_HOLD) $(ECO_SLEW) $(ECO_SETUP) $(ECO_CELLS) $(PNR_SDC) $(PNR_SETUP) flow/clocks.tcl flow/eco.tcl))
 $(PNR_DIR)/11_eco.odb $(PNR_DIR)/11_eco.def &: $(PNR_DIR)/11_eco.sha1
 	$(call pnr_stage,11_eco,eco.tcl)
 
