@@ -160,10 +160,11 @@ early: early-def
 
 # Every check on the routed layout and its views, then the project's own
 # checks and the IR view, which run whatever the verdict; the target fails
-# if any step did
+# if any step did. The run writes its figures to runs/signoff.csv, which
+# is committed with the layout it judged.
 signoff: layout views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D pnr=$(PNR_DIR) -j $(SIGNOFF_JOBS) --out build/signoff/txe || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D pnr=$(PNR_DIR) -j $(SIGNOFF_JOBS) --record --out build/signoff/txe || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory views-ir VIEWS_SIGNOFF=build/signoff/txe || status=1; \
 	exit $$status
