@@ -53,6 +53,13 @@ Run    Stage reached         WNS         TNS         Hold WNS    Overflow    DRC
 29     final, extracted      -22.80      --          +4.87       --          --     --
 30     final, extracted      -15.78      --          +5.06       --          --     --
 31     final, extracted      -20.23      --          +5.06       --          0      --
+32     final, extracted      -10.26      -43.6       -18.28      --          0      16,002
+33     global route          --          --          --          --          --     --
+34     final, extracted      -12.35      --          +5.02       --          0      --
+35     global route          --          --          --          --          --     --
+36     final, extracted      -61.64      --          -4.25       --          0      --
+37     final, extracted      +12.40      0           +5.59       --          0      15,891
+38     final, extracted      +7.31       0           +3.70       --          0      15,945
 =====  ====================  ==========  ==========  ==========  ==========  =====  ==========
 
 Run 1 is the existing flow on its four-lane outline; run 3 was dropped
@@ -90,4 +97,9 @@ M1 by a draft of the stage. Runs 22 to 31 (record ``closure_lanes.rst``)
 lay out the lane overlap; run 22's cell area is the placed area and run 28
 is the layout of record. The figures of runs 17, 18, 23 to 27 and 29 to 31
 that are missing were not kept when their folders were removed for disk space.
+
+Runs 32 to 38 (record ``closure_grid.rst``) change the power grid for the
+IR drop of run 28, place the shift-phase counter beside the clock muxes,
+and let the routed ECO take out hold cells on late paths. Runs 33 and 35
+stopped in global routing; run 37 is the layout taken to sign-off.
 
