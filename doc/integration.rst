@@ -14,13 +14,20 @@ abuts the transport engine. The ports and registers are specified in the
 Interface Specification, and the design, floorplan and clocking in the
 Rosefish-TXE Design Specification.
 
-The layout of record is layout run 28, which has two lanes with the lane
-overlap (RTL and flow at commit c5aa61c). Its views were made by
-``make signoff`` from a clean checkout of that commit, and every figure
+This datasheet describes layout run 28 of release 1.0, which has two lanes
+with the lane overlap (RTL and flow at commit c5aa61c). Its views were made
+by ``make signoff`` from a clean checkout of that commit, and every figure
 below comes from layout run 28 and those views unless another run is named.
 Figures that rest on the typical-only SRAM models (macro timing, the
-minimum period, power and IR drop) are estimates. The design is not signed
-off (section 8).
+minimum period, power and IR drop) are estimates.
+
+The layout of record is now layout run 37, with the same RTL, outline and
+pin positions and a denser power grid (Design Specification, section 7.1).
+``make signoff`` builds its views in the same folders, and its sign-off run
+is recorded in the README and in ``runs/signoff_run37.rst``. The tables
+below have not been redone for run 37: its chain lengths, port timing,
+power and drop differ from run 28's, and the views of run 37 are the
+reference until they are.
 
 1 Outline and layers
 ====================
