@@ -101,5 +101,7 @@ that are missing were not kept when their folders were removed for disk space.
 Runs 32 to 38 (record ``closure_grid.rst``) change the power grid for the
 IR drop of run 28, place the shift-phase counter beside the clock muxes,
 and let the routed ECO take out hold cells on late paths. Runs 33 and 35
-stopped in global routing; run 37 is the layout taken to sign-off.
+stopped in global routing. Run 37 is the layout of record, and a clean
+checkout's ``make signoff`` built it again exactly and signed it off
+(record ``signoff_run37.rst``).
 
