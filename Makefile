@@ -4,7 +4,7 @@
 
 include tools/tools.mk
 
-.PHONY: all ci synth bench lint model equivalence equivalence-bad slvt-bad FORCE
+.PHONY: all ci synth bench lint model equivalence equivalence-bad slvt-bad signoff signoff-record signoff-release FORCE
 all: lint synth
 
 # build is a link into /var/cache, which a fresh machine lacks
@@ -160,14 +160,28 @@ early: early-def
 
 # Every check on the routed layout and its views, then the project's own
 # checks and the IR view, which run whatever the verdict; the target fails
-# if any step did. The run writes its figures to runs/signoff.csv, which
-# is committed with the layout it judged.
+# if any step did. The record check compares the run's main figures with
+# the committed runs/signoff.csv, so a rebuild that moves them fails it.
 signoff: layout views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D pnr=$(PNR_DIR) -j $(SIGNOFF_JOBS) --record --out build/signoff/txe || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D pnr=$(PNR_DIR) -j $(SIGNOFF_JOBS) --out build/signoff/txe || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory views-ir VIEWS_SIGNOFF=build/signoff/txe || status=1; \
 	exit $$status
+
+# The same run with --record: it rewrites runs/signoff.csv with this run's
+# figures (the record check is then not applicable). Use it only after a
+# change that moves the figures, and commit the file with that change.
+signoff-record: layout views
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -D pnr=$(PNR_DIR) -j $(SIGNOFF_JOBS) --record --out build/signoff/record || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory views-ir VIEWS_SIGNOFF=build/signoff/record || status=1; \
+	exit $$status
+
+# The release bars (nothing may be open) on the same layout and views
+signoff-release: layout views
+	signoff run $(SIGNOFF_CONFIG) -D pnr=$(PNR_DIR) -j $(SIGNOFF_JOBS) --release --out build/signoff/release
 
 # ------------------------------------------------------------------
 #  Layout gate and equivalence of the routed netlist
