@@ -14,20 +14,15 @@ abuts the transport engine. The ports and registers are specified in the
 Interface Specification, and the design, floorplan and clocking in the
 Rosefish-TXE Design Specification.
 
-This datasheet describes layout run 28 of release 1.0, which has two lanes
-with the lane overlap (RTL and flow at commit c5aa61c). Its views were made
-by ``make signoff`` from a clean checkout of that commit, and every figure
-below comes from layout run 28 and those views unless another run is named.
-Figures that rest on the typical-only SRAM models (macro timing, the
+This datasheet describes release 1.0, which is layout run 37 at commit
+``54c989e``, with two lanes and the lane overlap. Its views were made by
+``make signoff`` from a clean checkout of that commit, and every figure
+below comes from that build (its views, sign-off run and own checks) unless
+another run is named. The sign-off run and the release run (``signoff run
+--release``) of that checkout both end in SIGNOFF PASS. Release 1.0 keeps
+the RTL, outline and pin positions of layout run 28 and has a denser power
+grid (Design Specification, section 7.1). Figures that rest on the typical-only SRAM models (macro timing, the
 minimum period, power and IR drop) are estimates.
-
-The layout of record is now layout run 37, with the same RTL, outline and
-pin positions and a denser power grid (Design Specification, section 7.1).
-``make signoff`` builds its views in the same folders, and its sign-off run
-is recorded in the README and in ``runs/signoff_run37.rst``. The tables
-below have not been redone for run 37: its chain lengths, port timing,
-power and drop differ from run 28's, and the views of run 37 are the
-reference until they are.
 
 1 Outline and layers
 ====================
@@ -45,10 +40,10 @@ block. There is no supply ring.
 2.1 Signal pins
 ---------------
 
-The signal pins stand on three edges, as the following table gives them
-for layout run 28. Positions are pin centres in um along the edge, from the
-west end of the north and south edges and from the south end of the east
-edge. Every minimum delay outside the block is 0 (section 4).
+The signal pins stand on three edges, as the following table gives them.
+Positions are pin centres in um along the edge, from the west end of the
+north and south edges and from the south end of the east edge. Every
+minimum delay outside the block is 0 (section 4).
 
 .. list-table::
    :header-rows: 1
@@ -89,11 +84,12 @@ edge. Every minimum delay outside the block is 0 (section 4).
      -
      - 0
 
-Every bus stands in ascending bit order. The north pins of run 28 keep the
-order that the transport engine expects, and the abstract check finds no
-pin out of that order or off the side and layer that the specification
-gives (section 7.2). The payload data pins (``pay_tdata``) span 34.560 to
-152.832 um from the west edge of the die.
+Every bus stands in ascending bit order. The north pins keep the order
+that the transport engine expects, and the abstract check finds no pin out
+of that order or off the side and layer that the specification gives
+(section 7.2). The payload data pins (``pay_tdata``) span 34.560 to
+152.832 um from the west edge of the die. The abstract is byte for byte
+that of layout run 28, so no pin has moved since that run.
 
 2.2 Supply pins
 ---------------
@@ -101,9 +97,9 @@ gives (section 7.2). The payload data pins (``pay_tdata``) span 34.560 to
 VDD and VSS enter from bumps on a 50 um grid centred on the die, seven
 columns by three rows, with VDD and VSS in a checkerboard and VDD at the
 centre (Design Specification, section 7.1). Each bump feeds the M9 straps
-of its net under a 20 um square pad. The abstract of run 28 gives each bump
-as one port made of those strap pieces (17 or 18 straps of 0.48 um), 11 for
-VDD and 10 for VSS. The following table gives the net of each bump by its
+of its net under a 20 um square pad. The abstract gives each bump as one
+port made of those strap pieces (17 or 18 straps of 0.48 um), 11 for VDD
+and 10 for VSS. The following table gives the net of each bump by its
 centre in um. The parent's bump array must match these positions.
 
 .. list-table::
@@ -152,10 +148,10 @@ centre in um. The parent's bump array must match these positions.
 The parent supplies the clocks in the following table. The three are
 asynchronous to each other. In both test modes ``core_clk`` and
 ``fabric_clk`` are held at 0 and every domain runs on ``scan_clk``. The
-mean arrival is that of the rising edge at the block's registers in layout
-run 28, as the sessions that write the mode constraints measure it with
-the extracted parasitics and all three corners loaded. The port delays of
-the mode constraints count from a register near this arrival.
+mean arrival is that of the rising edge at the block's registers, as the
+sessions that write the mode constraints measure it with the extracted
+parasitics and all three corners loaded. The port delays of the mode
+constraints count from a register near this arrival.
 
 .. list-table::
    :header-rows: 1
@@ -170,33 +166,33 @@ the mode constraints count from a register near this arrival.
    * - ``core_clk``
      - 677.9 ps
      - func
-     - 352.7
-     - 260.4
-     - 209.4
+     - 333.1
+     - 248.3
+     - 201.2
    * - ``fabric_clk``
      - 2.0 ns
      - func
-     - 250.6
-     - 186.4
-     - 150.5
+     - 260.2
+     - 193.9
+     - 156.7
    * - ``scan_clk``
      - 2.5 ns
      - capture
-     - 430.3
-     - 316.2
-     - 252.6
+     - 410.3
+     - 304.5
+     - 244.9
    * - ``shift_clk0`` to ``3``
      - 10 ns
      - shift
-     - 428.3 to 432.0
-     - 314.6 to 317.6
-     - 251.1 to 253.9
+     - 408.5 to 412.0
+     - 302.8 to 305.9
+     - 243.1 to 246.3
 
 The sessions that write the timing models load one corner each, and they
-measure lower func arrivals on run 28. They read ``core_clk`` at 341.1,
-252.7 and 203.9 ps and ``fabric_clk`` at 220.9, 168.8 and 139.2 ps at SS,
-TT and FF, and the model readback of section 4.2 counts the budgets from
-these. The difference is open (section 8).
+measure lower func arrivals. They read ``core_clk`` at 325.1, 242.8 and
+197.1 ps and ``fabric_clk`` at 231.5, 177.1 and 145.9 ps at SS, TT and FF,
+and the model readback of section 4.2 counts the budgets from these. The
+difference is open (section 8).
 
 The parent balances its own clock to the neighbouring blocks against these
 arrivals. The Liberty models give the spread of the insertion at the
@@ -266,11 +262,11 @@ output carries 10 fF.
 Each Liberty model is written in a session that loads one corner, with the
 SRAMs' typical view at every corner (derated by 10% at SS and FF), from the
 func constraints without ``set_driving_cell``. The following table gives
-the figures of the models of layout run 28 at a sharp clock edge. The
-insertion is that of the rising edge, from the model's clock tree arcs. The
-clock-to-output column is the slowest ``core_clk`` output at the func load
-of 4 fF, read from the model's tables (``seg_tuser[115]`` at SS and TT and
-``seg_tuser[121]`` at FF). The minimum periods are estimates.
+the figures of the models at a sharp clock edge. The insertion is that of
+the rising edge, from the model's clock tree arcs. The clock-to-output
+column is the slowest ``core_clk`` output at the func load of 4 fF, read
+from the model's tables (``seg_tuser[118]`` at SS and TT and
+``seg_tuser[112]`` at FF). The minimum periods are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -283,23 +279,23 @@ of 4 fF, read from the model's tables (``seg_tuser[115]`` at SS and TT and
      - Clock to output (ps)
      - Model over block (ps)
    * - SS
-     - 301.9 to 376.1
-     - 673.7
-     - 860.9
-     - 645.9
-     - 25.7
+     - 290.8 to 357.4
+     - 663.6
+     - 854.9
+     - 618.0
+     - 27.3
    * - TT
-     - 217.1 to 277.2
-     - 497.1
-     - 595.5
-     - 477.8
-     - 19.5
+     - 216.6 to 270.5
+     - 488.4
+     - 588.7
+     - 457.4
+     - 19.2
    * - FF
-     - 169.3 to 223.4
-     - 453.3
-     - 446.2
-     - 389.0
-     - 14.3
+     - 169.0 to 222.8
+     - 460.1
+     - 439.2
+     - 372.3
+     - 15.0
 
 The models carry no arcs for the test ports, the unused inputs
 (``pay_tkeep`` and ``ahb_htrans[0]``) and the outputs that the block ties
@@ -309,11 +305,12 @@ to a constant (31 bits of ``seg_tuser`` and ``dma_data[93]`` to
 ``make views`` reads each model back alone, applies the budgets of section
 4.1 from the mean arrival and the constraints' derates at the top, and
 holds it against the block's own timing of the same corner and constraints
-(``txe_model_timing.txt`` in the views folder). On run 28 the minimum
-periods of model and block agree to 0.01 ps at all three corners. The
-following table gives the worst slack of each port group of run 28 where
-it binds, setup at SS and hold at FF, as the block and the model give it
-with the derates.
+(``txe_model_timing.txt`` in the views folder). The minimum periods of
+model and block agree to 0.01 ps at all three corners. The last column of
+the table above is the largest amount by which the model's port slack
+exceeds the block's. The following table gives the worst slack of each
+port group where it binds, setup at SS and hold at FF, as the block and
+the model give it with the derates.
 
 .. list-table::
    :header-rows: 1
@@ -325,54 +322,55 @@ with the derates.
      - FF hold, block (ps)
      - FF hold, model (ps)
    * - stream inputs
-     - 20.5
-     - 46.2
-     - 9.5
-     - 23.9
+     - 34.3
+     - 61.5
+     - 18.4
+     - 33.4
    * - stream outputs
-     - 42.9
-     - 48.9
-     - 21.8
-     - 25.8
+     - 51.0
+     - 62.0
+     - 18.2
+     - 24.6
    * - request inputs
-     - 22.1
-     - 47.8
-     - 9.5
-     - 23.9
+     - 27.0
+     - 54.2
+     - 8.2
+     - 23.2
    * - request outputs
-     - 87.1
-     - 93.1
-     - 28.9
-     - 32.9
+     - 67.0
+     - 77.9
+     - 41.6
+     - 29.6
    * - AHB-Lite inputs
-     - 445.3
-     - 462.0
-     - 16.1
-     - 26.5
+     - 443.0
+     - 459.9
+     - 5.3
+     - 15.9
    * - AHB-Lite outputs
-     - 386.3
-     - 368.9
-     - 68.8
-     - 67.7
+     - 433.2
+     - 430.9
+     - 71.8
+     - 70.1
 
-The model's input figures of run 28 do not change when the readback drops
-the derates at the top, and they lie between the block's figures with and
-without derates. At the stream inputs at SS the block has 20.5 ps of setup
-with derates and 69.8 ps without them, and the model has 46.2 ps in both
+The model's input figures do not change when the readback drops the
+derates at the top, and they lie between the block's figures with and
+without derates. At the stream inputs at SS the block has 34.3 ps of setup
+with derates and 64.4 ps without them, and the model has 61.5 ps in both
 readings. A probe on run 16 found that the model folds the block's derates
 into its setup and hold arcs but not into its clock-to-output arcs. That
-probe was not repeated on run 28. Until this is closed (section 8) the
+probe was not repeated on run 37. Until this is closed (section 8) the
 parent must hold the ports to the block's figures of this table, which
-leave 20.5 ps of setup at SS and 9.5 ps of hold at FF at the stream and
-request inputs.
+leave 27.0 ps of setup at SS and 8.2 ps of hold at FF at the request
+inputs. These sessions time the inputs without their driver, and the
+block's final timing leaves less on some of them, down to +12.40 ps on
+``desc_valid`` (section 4.4).
 
 4.3 Block timing
 ----------------
 
-The flow's own final timing of layout run 28 has one session for each mode
-and corner, with the input drivers of the constraints. The following table
-gives its worst slack in ps. No path has negative slack, so every total is
-0.
+The flow's own final timing has one session for each mode and corner, with
+the input drivers of the constraints. The following table gives its worst
+slack in ps. No path has negative slack, so every total is 0.
 
 .. list-table::
    :header-rows: 1
@@ -386,31 +384,90 @@ gives its worst slack in ps. No path has negative slack, so every total is
      - Hold TT
      - Hold FF
    * - func
-     - 2.42
-     - 108.13
-     - 157.90
-     - 23.55
-     - 14.40
-     - 8.77
+     - 12.40
+     - 102.17
+     - 150.45
+     - 19.37
+     - 15.94
+     - 6.49
    * - shift
-     - 1,120.69
-     - 1,158.03
-     - 1,177.24
-     - 11.08
-     - 12.69
-     - 6.72
+     - 1,126.14
+     - 1,159.80
+     - 1,178.19
+     - 7.89
+     - 7.16
+     - 5.98
    * - capture
-     - 43.49
-     - 171.56
-     - 243.87
-     - 11.88
-     - 11.48
-     - 5.06
+     - 93.27
+     - 211.42
+     - 272.47
+     - 6.28
+     - 8.28
+     - 5.59
 
-The worst func setup path at SS runs from ``desc_data[24]`` into the
-intake's port register ``u_intake.g_fifo[0].word[24]``. The sign-off
-subset run on run 28 read -0.6 ps on the same path (Layouts of the lane
-overlap change, section 5), which is open (section 8).
+The worst func setup path at SS runs from ``desc_valid`` to a clock gate
+of the intake (section 4.4). The sign-off run reads +13.8 ps of func setup
+at SS on the same path, and +2.4 ps of hold at FF at worst, which is 3.1 ps
+below the flow's worst hold (section 8).
+
+4.4 Ports that bind inside the block
+------------------------------------
+
+Two inputs reach clock-gate enables as well as registers, and these gates
+end the three worst input paths of the block. In func at SS,
+``desc_valid`` reaches the word clock gates of the intake's two descriptor
+FIFOs (``u_intake.g_fifo[*].u_word_gate.group3.u_icg``, pin ``ENA``), and
+``seg_tready`` the egress output gate (``u_egress.u_out_gate.group0.u_icg``).
+The port delays count from a reference register near the mean arrival,
+while these gates stand on the tree above the gated branches that feed the
+registers. The clock therefore reaches them much earlier, and their setup
+time of 39 to 53 ps at SS is also longer than a register's.
+
+The following table gives these paths at SS. The gate's clock is the
+capture edge at its clock pin with the early derate. The gate's clock, its
+setup time and the first slack come from the flow's final timing, and the
+second slack from the sign-off run. In the final timing the launch edge
+reaches the reference register (``u_locate.g_wb[1].data[29]``) at 361.5 ps
+with the late derate, where the mean arrival is 333.1 ps (section 3.1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 12 12 15 15
+
+   * - Input
+     - Clock gate
+     - Gate clock (ps)
+     - Gate setup (ps)
+     - Slack, final timing (ps)
+     - Slack, sign-off (ps)
+   * - ``desc_valid``
+     - ``u_intake.g_fifo[0].u_word_gate.group3.u_icg``
+     - 194.1
+     - 53.2
+     - +12.40
+     - +13.8
+   * - ``desc_valid``
+     - ``u_intake.g_fifo[1].u_word_gate.group3.u_icg``
+     - 185.6
+     - 51.2
+     - +14.39
+     - +16.3
+   * - ``seg_tready``
+     - ``u_egress.u_out_gate.group0.u_icg``
+     - 158.0
+     - 39.4
+     - +17.92
+     - +23.9
+
+The capture edge thus reaches the intake gates 167 to 176 ps, and the
+egress gate 203 ps, before the launch edge reaches the reference register.
+These slacks are all that the block keeps with the budgets of section 4.1
+spent in full. The parent must meet the 305 ps budget of ``desc_valid``
+and the 270 ps budget of ``seg_tready`` exactly as stated, counted from the
+mean arrival, and can take no extra margin from the block on these pins.
+The timing models give the request and stream inputs 27.2 ps more setup
+slack at SS than the block (section 4.2), and the parent must not count on
+it here.
 
 5 Power and IR drop
 ===================
@@ -418,9 +475,9 @@ overlap change, section 5), which is open (section 8).
 5.1 Power
 ---------
 
-The following table gives the power of each mode of layout run 28 at TT,
-0.70 V. The figures come from the sign-off run of run 28 and from the own
-IR check run after it on the same layout. Every figure is an estimate, because the SRAM models
+The following table gives the power of each mode at TT, 0.70 V. The
+figures come from the sign-off run and from the own IR check run after it
+on the same layout. Every figure is an estimate, because the SRAM models
 are typical-only and carry no real access energy. Capture is not among the
 cases.
 
@@ -431,19 +488,23 @@ cases.
    * - Mode and load
      - Cells (mW)
      - Macros (mW)
-     - Run
+     - Source
    * - func, the workload's heavy window, macros as sign-off charges them
-     - 49.5
-     - 103.9
-     - sign-off run of run 28
+     - 48.98
+     - 103.92
+     - sign-off run
    * - func, 0.2 toggles a cycle, macros at the specification's figures
-     - 69.4
-     - 36.8
-     - own IR check of run 28
+     - 68.97
+     - 36.80
+     - own IR check
    * - full scan shift, macros clocked but not accessed
-     - 37.8
-     - 9.4
-     - own IR check of run 28
+     - 37.55
+     - 9.36
+     - own IR check
+
+The heavy window comes to 152.9 mW in the sign-off run, and its cell figure
+is that total less the macros. How sign-off charges the macros is given in
+section 8.
 
 5.2 IR drop
 -----------
@@ -451,9 +512,9 @@ cases.
 The limit is a static drop of 3% of the supply per rail at 1.25 times the
 heaviest load, which is 16.8 mV at the load itself. The drop covers the path
 from the bump pads to the cells, and the package and bumps are the parent's
-to budget. The following table gives the worst drop of each rail of layout
-run 28, as ``views-ir`` copies it into the ``ir`` folder of the views with
-the report lines of both runs and a map of each case.
+to budget. The following table gives the worst drop of each rail, as
+``views-ir`` copies it into the ``ir`` folder of the views with the report
+lines of both runs and a map of each case.
 
 .. list-table::
    :header-rows: 1
@@ -463,33 +524,38 @@ the report lines of both runs and a map of each case.
      - Rail
      - Drop (mV)
      - At 1.25 times (%)
-     - Run and map
+     - Source and map
    * - workload heavy window
      - VDD
-     - 17.71
-     - 3.16 (over 3)
-     - sign-off run of run 28, ``ir_heavy_vdd.png``
+     - 16.28
+     - 2.91
+     - sign-off run, ``ir_heavy_vdd.png``
    * - workload heavy window
      - VSS
-     - 16.45
-     - 2.94
-     - sign-off run of run 28, ``ir_heavy_vss.png``
+     - 13.05
+     - 2.33
+     - sign-off run, ``ir_heavy_vss.png``
    * - full scan shift
      - VDD
-     - 2.50
-     - 0.45
-     - own IR check of run 28, ``ir_shift_vdd.png``
+     - 2.07
+     - 0.37
+     - own IR check, ``ir_shift_vdd.png``
    * - full scan shift
      - VSS
-     - 2.74
-     - 0.49
-     - own IR check of run 28, ``ir_shift_vss.png``
+     - 2.43
+     - 0.43
+     - own IR check, ``ir_shift_vss.png``
 
-Sign-off charges each macro its full-rate figure and the Liberty clock
-energy. Each map gives the worst drop in every 2 um square, white at 0,
-yellow at 8.4 mV, red at 16.8 mV and dark red above it, with a blue cross on
-the worst point. Squares without a cell pin, such as the south macro row,
-show grey.
+The worst VDD point of the heavy window lies on the payload FIFO macro
+``u_payq.slice[2].u_rf.u_mem`` at (71.5, 153.9) um, where sign-off reads
+2.33 % of the supply at the load against its 2.4 %. With the
+specification's macro figures alone the own IR check reads 3.93 mV on VDD
+and 4.18 mV on VSS in func (0.70 % and 0.75 % at 1.25 times).
+
+Each map gives the worst drop in every 2 um square, white at 0, yellow at
+8.4 mV, red at 16.8 mV and dark red above it, with a blue cross on the
+worst point. Squares without a cell pin, such as the south macro row, show
+grey.
 
 6 Test
 ======
@@ -513,9 +579,8 @@ Specification, sections 4.4, 4.5 and 5):
 3. In shift ``scan_en`` is 1. Counting the first ``scan_clk`` edge with
    ``scan_en`` at 1 as edge 1, group g is clocked on edges 4k+g+1, so the
    groups pulse in the order 0, 1, 2, 3 and a chain of N flops loads in 4N
-   edges. A load of run 28 lasts 4 times the longest chain (1,417 flops),
-   which is 5,668 edges, and shorter chains take leading bits that fall
-   out.
+   edges. A load lasts 4 times the longest chain (1,417 flops), which is
+   5,668 edges, and shorter chains take leading bits that fall out.
 4. Capture is one ``scan_clk`` edge with ``scan_en`` at 0. It clocks every
    group at once and clears the counter, so the next load starts at group 0
    without another clearing edge.
@@ -555,9 +620,9 @@ delay of 5 ns leaves the tester 5 ns before the group's next edge.
 6.2 Chains
 ----------
 
-The following table gives the 16 chains of layout run 28, as
-``txe_scan_chains.txt`` in the views folder defines them. The inversion is
-1 where ``scan_out`` carries the complement of the bit shifted in.
+The following table gives the 16 chains, as ``txe_scan_chains.txt`` in the
+views folder defines them. The inversion is 1 where ``scan_out`` carries the
+complement of the bit shifted in.
 
 .. list-table::
    :header-rows: 1
@@ -683,12 +748,14 @@ The following table gives the 16 chains of layout run 28, as
      - 1,397
      - 1
 
-All 22,452 scan flops of run 28 are in the chains, and every one has its
-scan enable reached from ``scan_en``. Chain 15 holds the only lockup latch,
+All 22,452 scan flops are in the chains, and every one has its scan enable
+reached from ``scan_en``. Chain 15 holds the only lockup latch,
 ``scan_lockup_15_1058``, between bits 1057 and 1058, where it passes from
 the core tree to the fabric tree. The reset synchronizers, the shift-phase
 counter, the lockup latch and the SRAM arrays are outside the chains
-(Design Specification, section 5.2).
+(Design Specification, section 5.2). The chains, their order and their
+inversions are those of layout run 28, and only the clock arrivals of the
+definitions file have changed.
 
 6.3 Definitions file
 --------------------
@@ -748,8 +815,8 @@ the supply netlist, the parasitics, the models and the mode constraints
 are each written by a session of the router that loads the routed
 database. The ``work`` folder of the views holds the sessions' logs, the
 block's own figures and the result of each check.
-The following table gives the views of layout run 28 with their sizes in
-the build of ``make signoff``.
+The following table gives the views with their sizes in the build of
+``make signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -759,14 +826,14 @@ the build of ``make signoff``.
      - Size (bytes)
      - Content and how it is made
    * - ``txe.gds``
-     - 179,411,704
+     - 187,040,054
      - copy of the merged layout. The SRAM macros stand in it as their
        LEF outlines, because the kit has no layout for them
    * - ``txe.v``
-     - 28,328,567
+     - 28,321,567
      - copy of the routed netlist, without supplies, for timing
    * - ``txe_pg.v``
-     - 40,533,659
+     - 40,575,139
      - netlist with VDD and VSS on every instance, taps, fill and decap
        included, for LVS and power analysis, written from the database
    * - ``txe.lef``
@@ -775,41 +842,41 @@ the build of ``make signoff``.
        each bump made of the M9 strap pieces under its pad (section 2.2),
        and every layer in use blocked over the die
    * - ``txe_ss.lib``
-     - 4,332,479
+     - 4,400,422
      - func timing model of SS (section 4.2), marked in its header as an
        estimate. One session per corner writes it from that corner's
        parasitics and the func constraints without ``set_driving_cell``,
        and writes the block's own figures beside it for the readback
    * - ``txe_tt.lib``
-     - 4,315,819
+     - 4,349,614
      - func timing model of TT, made as the SS model
    * - ``txe_ff.lib``
-     - 4,318,420
+     - 4,308,212
      - func timing model of FF, made as the SS model
    * - ``txe_ss.spef``
-     - 192,290,642
+     - 196,041,110
      - parasitics of the routed block, extracted with the kit's only RC
        model. The three files hold the same values under a comment that
        names the corner
    * - ``txe_tt.spef``
-     - 192,290,720
+     - 196,041,205
      - parasitics, as ``txe_ss.spef``
    * - ``txe_ff.spef``
-     - 192,290,715
+     - 196,041,300
      - parasitics, as ``txe_ss.spef``
    * - ``txe_func.sdc``
-     - 786,788
+     - 790,048
      - func constraints as plain SDC. A session with all three corners
        and the extracted parasitics reads the mode's own file after the
        clock tree and writes it out, so every port delay names its
        reference register, chosen nearest the mean arrival at SS, TT and
        FF, and loops are unrolled
    * - ``txe_shift.sdc``
-     - 863,263
+     - 888,705
      - shift constraints, made as the func file. The shift ports carry
        their group's clock
    * - ``txe_capture.sdc``
-     - 794,586
+     - 801,570
      - capture constraints, made as the func file
    * - ``txe_scan_chains.txt``
      - 1,632,557
@@ -819,7 +886,7 @@ the build of ``make signoff``.
        builds the chains from those links with the clock arrivals of the
        shift and capture sessions
    * - ``txe_model_timing.txt``
-     - 7,047
+     - 7,046
      - the models read back against the block (section 4.2)
    * - ``ir/``
      - 52 kB
@@ -836,8 +903,9 @@ IR results it copies (named by ``VIEWS_SIGNOFF`` and ``CHECK_DIR``). Each
 check writes ``verdict pass``, ``miss`` or ``error``, and one that cannot
 run fails. ``make views-bad`` runs the first four on their bad cases in
 ``tests/cases/views_*`` and passes only where each fails on its case by a
-finding, and ``make views-ir-bad`` does the same for ``views-ir``. The
-bad cases were not run on the views of run 28.
+finding, and ``make views-ir-bad`` does the same for ``views-ir``. The bad
+cases are not part of ``make signoff`` and were not run on the views of
+release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -845,7 +913,7 @@ bad cases were not run on the views of run 28.
 
    * - Target
      - What is held against what
-     - Run 28
+     - Release 1.0
      - Bad case
    * - ``views-lef``
      - the abstract, read back alone, against the routed DEF (name, edge,
@@ -858,7 +926,7 @@ bad cases were not run on the views of run 28.
      - each model read alone against the block at its corner, for the same
        minimum period and no port check met in the model and missed in the
        block
-     - passes, with the model up to 25.7 ps over the block (section 4.2)
+     - passes, with the model up to 27.3 ps over the block (section 4.2)
      - a minimum period of 600 ps
    * - ``views-sdc``
      - no ``source``, ``proc``, loop, ``if`` or ``set`` in the mode files,
@@ -876,48 +944,46 @@ bad cases were not run on the views of run 28.
    * - ``views-ir``
      - the sign-off run and the own IR check judged this layout, and every
        drop at 1.25 times the load is within 3%
-     - miss: heavy-window VDD 3.16 % against 3 %
+     - passes, heavy-window VDD 2.91 % against 3 %
      - another layout
 
 8 Open items
 ============
 
-The design is not yet signed off. The following items of layout run 28 are
-open.
+Release 1.0 passes sign-off (SIGNOFF PASS, 29 checks pass and five do not
+apply), and every own check and every view check passes. The items below
+are its thinnest margins and the questions still open.
 
-- The sign-off run of run 28 missed func setup at SS by 0.6 ps on
-  the input path from ``desc_data[24]`` to
-  ``u_intake.g_fifo[0].word[24]``, where the flow's own timing reads
-  +2.42 ps (section 4.3). Hold repair put five delay cells (224 ps at SS)
-  on the path over four stages, where the extracted layout needs about
-  40 ps of delay. Mending input hold on the global routes alone (run 27)
-  and keeping 5 ps of setup in repair (runs 29 and 30) each ended worse
-  (Layouts of the lane overlap change, sections 4 and 5).
-- The same run found three pins over the 150 ps slew limit at SS in every
-  mode (worst 170 ps). They lie on two nets from delay cells above the
-  FIFO macros to loads below them. The routed ECO's buffer could stand
-  only at the far edge of the macros, and the near edge had no room.
-- ``seg_tready`` meets logic without a port buffer, because setup repair at
-  placement replaced its buffer. The SS model gives the pin 11.4 fF, where
-  the median input has 1.2 fF. A buffer put back at the pin in the routed
-  ECO cost 22.6 ps of func setup at SS (run 31).
-- The timing models read up to 25.7 ps more port slack than the block at
-  SS, 19.5 ps at TT and 14.3 ps at FF (section 4.2). ``views-liberty``
-  passes on run 28 because it fails only where the model meets a check
-  that the block misses, so it does not catch this margin. The parent must
-  use the block's figures.
+- The static VDD drop of the heavy window is 2.33 % (16.28 mV) in the
+  sign-off run against its 2.4 % (16.8 mV), 0.5 mV inside the limit, at
+  the payload FIFO macro ``u_payq.slice[2].u_rf.u_mem``. ``views-ir`` reads
+  2.91 % at 1.25 times the load against 3 % (section 5.2). The power and IR
+  figures rest on the typical-only SRAM models and are estimates, and
+  capture power is not measured.
+- The sign-off IR check charges each SRAM both its Liberty power and the
+  specification's per-macro figure (each payload FIFO register file 7.8 to
+  7.9 mW from Liberty plus 0.8 mW in the heavy window), while the own IR
+  check takes the specification's figures alone.
+- Sign-off reads +2.4 ps of hold at FF, in func and in capture, from
+  ``lane[0].u_lane.out_meta[109]`` to ``u_egress.skid_meta[109]``.
+- The flow's final timing reads +5.59 ps of hold at worst (capture at FF),
+  3.1 ps more than sign-off. The path that sign-off names is not among the
+  ten ``core_clk`` hold paths that the flow's func report at FF lists, the
+  last of which has +9.17 ps. The difference has not been traced.
+- ``seg_tready`` meets an inverter first (``INVx8``), which setup repair at
+  placement left in place of its port buffer, and sign-off counts the port
+  as buffered. The flow does not force a buffer or inverter at this pin, so
+  another layout may leave it driving logic directly, as run 28 did. The
+  SS model gives the pin 4.8 fF, where the median input has 1.2 fF.
+- The timing models read up to 27.3 ps more port slack than the block at
+  SS, 19.2 ps at TT and 15.0 ps at FF (section 4.2). ``views-liberty``
+  passes because it fails only where the model meets a check that the
+  block misses, so it does not catch this margin. The parent must use the
+  block's figures, and on ``desc_valid`` and ``seg_tready`` the budgets
+  exactly (section 4.4).
 - The func clock arrivals that the mode constraint sessions measure with
   three corners loaded exceed those of the model sessions, which load one
-  corner, by 11.6 ps for ``core_clk`` and 29.7 ps for ``fabric_clk`` at SS
-  (section 3.1). The difference was found in the views' figures of run 28,
-  and its cause has not been looked into.
-- The static VDD drop of the heavy window is 2.53 % in the sign-off run,
-  against its 2.4 %, and 3.16 % at 1.25 times the load in ``views-ir``,
-  against 3 %, at a payload FIFO macro (section 5.2). The heavy window's
-  power rose from 132.9 mW on run 16 to 153.4 mW. The grid has not been
-  changed for it. The power and IR figures rest on the typical-only SRAM
-  models and are estimates. Capture power is not measured.
-- The shift-phase counter's clock pins see 64.5 ps of slew at TT in shift
-  and capture mode, against sign-off's 60 ps.
-- The bad cases of the view checks were not run on the views of run 28
-  (section 7.2).
+  corner, by 8.0 ps for ``core_clk`` and 28.6 ps for ``fabric_clk`` at SS
+  (section 3.1). The cause has not been looked into.
+- The bad cases of the view checks were not run on the views of release
+  1.0, because ``make signoff`` does not run them (section 7.2).
