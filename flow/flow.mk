@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 .PHONY: pnr-floorplan pnr-pdn pnr-place pnr-cts pnr-route pnr-final final-timing gds layout floorplan-picture \
-        pnr-picture early-def check-floorplan check-floorplan-bad
+        pnr-picture early-def check-floorplan check-floorplan-bad ir-study
 
 PNR_DIR     ?= build/pnr
 PNR_NETLIST ?= $(SYN_DIR)/txe_synth.v
@@ -231,6 +231,21 @@ floorplan-picture: $(PNR_DIR)/txe_floorplan.png
 # ------------------------------------------------------------------
 
 FLOORPLAN_CHECK = python3 scripts/check_floorplan.py
+
+# Drop of a layout stage with the instance powers of a sign-off run, the
+# FIFO row study of the Design Specification (section 7.4)
+IR_STUDY_STAGE ?= 7_cts
+IR_STUDY_POWER ?= build/signoff/txe/power/instances.tsv
+IR_STUDY_DIR    = $(PNR_DIR)/ir_study_$(IR_STUDY_STAGE)
+
+ir-study:
+	@mkdir -p $(IR_STUDY_DIR)
+	python3 scripts/ir_study.py powers --power $(IR_STUDY_POWER) --out $(IR_STUDY_DIR)/powers.txt
+	$(PNR_ENV) PNR_STAGE=ir_study PNR_MODE= STUDY_STAGE=$(IR_STUDY_STAGE) STUDY_POWER=$(IR_STUDY_DIR)/powers.txt \
+	    STUDY_OUT=$(IR_STUDY_DIR) $(LAYOUT_RUN) scripts/ir_study.tcl >$(IR_STUDY_DIR)/study.log 2>&1 \
+	    || { tail -20 $(IR_STUDY_DIR)/study.log; exit 1; }
+	@grep '^Study powers' $(IR_STUDY_DIR)/study.log
+	python3 scripts/ir_study.py summary --work $(IR_STUDY_DIR)
 
 check-floorplan: $(PNR_DIR)/6_place.def $(PNR_DIR)/scan_chains.txt
 	$(FLOORPLAN_CHECK) --def $(PNR_DIR)/6_place.def --chains $(PNR_DIR)/scan_chains.txt \
