@@ -10,7 +10,8 @@ PNR_NETLIST ?= $(SYN_DIR)/txe_synth.v
 PNR_SDC     ?= constraints/txe_func.sdc
 
 PNR_SETUP   := flow/setup.tcl
-PNR_ENV      = PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC)
+PAYQ_ROW    ?= north_edge
+PNR_ENV      = PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PAYQ_ROW=$(PAYQ_ROW)
 
 # $(call pnr_stage,STAGE,SCRIPT[,MODE]): one stage in a fresh session
 define pnr_stage
@@ -41,7 +42,7 @@ endef
 #   txe_final        11_eco, constraints, final reports
 
 $(PNR_DIR)/1_floorplan.sha1: $(PNR_NETLIST) FORCE
-	$(call stamp,$(call hash,$< $(PNR_SETUP) flow/floorplan.tcl flow/pins.tcl flow/macros.tcl))
+	$(call stamp,$(call hash,$< $(PNR_SETUP) flow/floorplan.tcl flow/pins.tcl flow/macros.tcl,$(PAYQ_ROW)))
 $(PNR_DIR)/1_floorplan.odb $(PNR_DIR)/1_floorplan.def &: $(PNR_DIR)/1_floorplan.sha1
 	$(call pnr_stage,1_floorplan,floorplan.tcl)
 
@@ -249,7 +250,7 @@ ir-study:
 
 check-floorplan: $(PNR_DIR)/6_place.def $(PNR_DIR)/scan_chains.txt
 	$(FLOORPLAN_CHECK) --def $(PNR_DIR)/6_place.def --chains $(PNR_DIR)/scan_chains.txt \
-	    --settings $(PNR_SETUP)
+	    --settings $(PNR_SETUP) --payq-row $(PAYQ_ROW)
 
 # A floorplan broken on purpose must fail the check by its findings,
 # not by a crash

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------
-#  macros.tcl   FIFO row under the payload pins, table row south
+#  macros.tcl   FIFO row in the north band, table row south
 # ------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -55,18 +55,37 @@ set core_top    [expr {$core_margin_y + $core_height}]
 #  Payload FIFO row
 # ------------------------------------------------------------------
 
-# Each slice macro sits centred under its 64 payload pins, just below
-# the band of payload input registers. The pins of the macro face
-# west, into the gap left by the narrower macro.
-set payq_y [expr {$core_top - $payq_reg_band - $rf_height}]
-foreach inst $payq slice {0 1 2 3 4 5 6 7} {
+# Against the north edge, each slice macro sits centred under its 64
+# payload pins, just below the band of payload input registers. On the
+# bump row, the row is centred on the top row of bumps and each slice
+# stands under the pins of the slice west of it, slice 0 one slice pitch
+# west of its own. Against the north edge, six macros stood between two
+# VDD bumps and every one above the last bump row, and sign-off read
+# 2.33 % of static drop there (layout run 37). The east end stays clear
+# of the die's busiest vertical cut, at x = 138 to 143 um over CHUNK 6:
+# a macro there left global routing short of tracks across it. The pins
+# of each macro face west.
+set centres {}
+foreach slice {0 1 2 3 4 5 6 7} {
   set xs {}
   for {set bit [expr {64 * $slice}]} {$bit < 64 * ($slice + 1)} {incr bit} {
     set bbox [[$block findBTerm "pay_tdata\[$bit\]"] getBBox]
     lappend xs [ord::dbu_to_microns [expr {([$bbox xMin] + [$bbox xMax]) / 2}]]
   }
-  set slice_centre [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
-  place_fixed $inst [expr {$slice_centre - $rf_width / 2.0}] $payq_y R0
+  lappend centres [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
+}
+if {$payq_row eq "north_edge"} {
+  set payq_y [expr {$core_top - $payq_reg_band - $rf_height}]
+  foreach inst $payq slice_centre $centres {
+    place_fixed $inst [expr {$slice_centre - $rf_width / 2.0}] $payq_y R0
+  }
+} else {
+  set slice_pitch [expr {[lindex $centres 1] - [lindex $centres 0]}]
+  set bump_row_y  [expr {$die_height / 2.0 + int(($die_height / 2.0 - $bump_pad / 2.0) / $bump_pitch) * $bump_pitch}]
+  set payq_y      [expr {$bump_row_y - $rf_height / 2.0}]
+  foreach inst $payq slice_centre $centres {
+    place_fixed $inst [expr {$slice_centre - $slice_pitch - $rf_width / 2.0}] $payq_y R0
+  }
 }
 
 # ------------------------------------------------------------------

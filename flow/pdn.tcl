@@ -42,17 +42,19 @@ foreach inst [$block getInsts] {
 }
 set clock_pin_mw [expr {1000.0 * $liberty_macro_w / $clock_pins}]
 
-# Regions: the FIFO row under the payload pins, the rest of the north
-# band, and the south with the table row
+# Regions: the FIFO row, the rest of the north band, and the south
+# with the table row
 set fifo_left  1e9
 set fifo_right 0.0
 set fifo_bottom 1e9
+set fifo_top   0.0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
     set box [$inst getBBox]
     set fifo_left   [expr {min($fifo_left,   [ord::dbu_to_microns [$box xMin]] - $macro_halo)}]
     set fifo_right  [expr {max($fifo_right,  [ord::dbu_to_microns [$box xMax]] + $macro_halo)}]
     set fifo_bottom [expr {min($fifo_bottom, [ord::dbu_to_microns [$box yMin]] - $macro_halo)}]
+    set fifo_top    [expr {max($fifo_top,    [ord::dbu_to_microns [$box yMax]] + $macro_halo)}]
   }
 }
 set lanes_bottom [expr {$core_top - $north_band}]
@@ -60,7 +62,7 @@ set core_left    $core_margin_x
 set core_right   [expr {$core_margin_x + $core_width}]
 set regions [list \
   band  $core_left $lanes_bottom $core_right $core_top \
-  fifo  $fifo_left $fifo_bottom  $fifo_right $core_top \
+  fifo  $fifo_left $fifo_bottom  $fifo_right $fifo_top \
   south $core_left $core_bottom  $core_right $lanes_bottom]
 
 proc region_of {x y} {
@@ -141,14 +143,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # at half the pitch. The FIFO row, at over ten times the density of the
 # band, takes wide M5 and dense M7 over its macros; the south row, with
 # few horizontal signals, takes dense M6.
-# The FIFO row lies halfway between two VDD bumps of the top row and as
-# far between two VSS bumps, so its current crosses 45 to 60 um of grid
-# sideways: layout run 28 dropped 2.53 % there at 153 mW. M7, with 8 %
-# of its tracks in use, is twice as dense as before, and M6 in the band a
-# third denser; M6 at twice the density left global routing short of
-# tracks in the band (runs 33 and 35). Over the FIFO row's columns M5 is
-# doubled too, which feeds the rails of the register strip above the
-# macros, where the FIFO grid ends.
+# Against the north edge, the FIFO row stood halfway between two VDD
+# bumps of the top row and as far between two VSS bumps, and layout run
+# 28 dropped 2.53 % there at 153 mW. M7, with 8 % of its tracks in use,
+# is twice as dense as before, and M6 in the band a third denser; M6 at
+# twice the density left global routing short of tracks in the band
+# (runs 33 and 35). Over the FIFO row's columns M5 is doubled too, which
+# feeds the rails of the rows above the macros, where the FIFO grid
+# ends.
 #                   layer  width  pitch
 set base_straps    {M5     0.408  5.376
                     M7     0.544  2.560
@@ -192,8 +194,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # FIFO macros: their own straps over each macro, joined to the core
 # grid. The grid ends at the macro's top edge: with the halo there, the
-# core straps stopped short of the lowest rail of the port register
-# strip above, which then drew 30 mV along its length.
+# core straps stopped short of the lowest rail of the rows above, which
+# then drew 30 mV along its length when the row stood at the north
+# edge.
 define_pdn_grid -name fifo -macro -cells fakeregfile_64x64 -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo 0.0]
 foreach {layer width pitch} $fifo_straps {

@@ -231,6 +231,12 @@ set north_band         80.0
 set payq_reg_band      5.4
 set row_min_width      14.0
 
+# FIFO row against the north edge (release 1.0) or on the top bump row
+set payq_row [expr {[info exists ::env(PAYQ_ROW)] ? $::env(PAYQ_ROW) : "north_edge"}]
+if {$payq_row ni {north_edge bump_row}} {
+  error "PAYQ_ROW is $payq_row, not north_edge or bump_row"
+}
+
 lassign [lef_size fakeram_256x128]   ram_width ram_height
 lassign [lef_size fakeram_256x64]    ctx_width ctx_height
 lassign [lef_size fakeregfile_64x64] rf_width  rf_height

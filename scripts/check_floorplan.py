@@ -192,17 +192,49 @@ def check_pins(design, centre_x):
         check(bits == sorted(bits), f"north bus {bus} is not in bit order")
 
 
-def check_macros(design, macros, core):
+def check_macros(design, macros, core, settings, payq_row):
     x0, y0, x1, y1 = core
-    payq = sorted((box for name, box in macros.items() if name.startswith("u_payq")), key=lambda b: b[0])
+    payq = sorted(((name, box) for name, box in macros.items() if name.startswith("u_payq")),
+                  key=lambda item: item[1][0])
     check(len(payq) == 8, f"{len(payq)} PAYQ macros")
-    check(len({round(box[1], 2) for box in payq}) == 1, "PAYQ macros are not in one row")
-    check(all(y1 - box[3] < 10.0 and box[4] == "N" for box in payq), "PAYQ row is not R0 against the north edge")
-    for slice_index, box in enumerate(payq):
-        xs = [design["pins"][f"pay_tdata[{bit}]"]["x"] for bit in range(64 * slice_index, 64 * slice_index + 64)
-              if f"pay_tdata[{bit}]" in design["pins"]]
-        check(xs and min(xs) <= (box[0] + box[2]) / 2 <= max(xs), f"PAYQ macro {slice_index} is not under its slice")
+    check(len({round(box[1], 2) for _, box in payq}) == 1, "PAYQ macros are not in one row")
+    check(all(box[4] == "N" for _, box in payq), "PAYQ macros are not R0")
+    slices = [int(re.search(r"\[(\d+)\\?\]", name).group(1)) for name, _ in payq]
+    check(slices == sorted(slices), "PAYQ slices are not in order from west to east")
 
+    def pins(slice_index):
+        return [design["pins"][f"pay_tdata[{bit}]"]["x"] for bit in range(64 * slice_index, 64 * slice_index + 64)
+                if f"pay_tdata[{bit}]" in design["pins"]]
+
+    if payq_row == "north_edge":
+        check(all(y1 - box[3] < 10.0 for _, box in payq), "PAYQ row is not against the north edge")
+        for slice_index, (_, box) in enumerate(payq):
+            xs = pins(slice_index)
+            check(xs and min(xs) <= (box[0] + box[2]) / 2 <= max(xs), f"PAYQ macro {slice_index} is not under its slice")
+        return
+
+    # On the top bump row, each slice under the pins of the slice west of
+    # it, slice 0 within one slice pitch west of its own
+    die_height = design["die"][3] - design["die"][1]
+    pitch = float(settings["bump_pitch"])
+    bump_row = die_height / 2 + int((die_height / 2 - float(settings["bump_pad"]) / 2) / pitch) * pitch
+    for _, box in payq:
+        check(abs((box[1] + box[3]) / 2 - bump_row) < 0.5,
+              f"PAYQ macro at x {box[0]:.1f} is not centred on the bump row at y {bump_row:.2f}")
+    for slice_index, (_, box) in enumerate(payq):
+        centre = (box[0] + box[2]) / 2
+        if slice_index == 0:
+            own = pins(0)
+            span = (max(own) - min(own)) if own else 0.0
+            check(own and min(own) - span <= centre < min(own), "PAYQ slice 0 is not one slice west of its pins")
+        else:
+            west = pins(slice_index - 1)
+            check(west and min(west) <= centre <= max(west),
+                  f"PAYQ macro {slice_index} is not under the pins of slice {slice_index - 1}")
+
+
+def check_table_row(macros, core):
+    x0, y0, x1, y1 = core
     table = sorted((box for name, box in macros.items() if not name.startswith("u_payq")
                     and box[4] in ("N", "FN")), key=lambda b: b[0])
     turned = [box for name, box in macros.items() if box[4] not in ("N", "FN")]
@@ -283,6 +315,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--payq-row", choices=("north_edge", "bump_row"), default="north_edge")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -292,7 +325,8 @@ def main():
     macros = boxes(design, sizes)
     check_keepouts(design, sizes, macros, settings)
     check_pins(design, (design["die"][0] + design["die"][2]) / 2)
-    check_macros(design, macros, core)
+    check_macros(design, macros, core, settings, args.payq_row)
+    check_table_row(macros, core)
     check_chains(design, args.chains)
     check_layers(design, settings)
 
