@@ -60,6 +60,9 @@ Run    Stage reached         WNS         TNS         Hold WNS    Overflow    DRC
 36     final, extracted      -61.64      --          -4.25       --          0      --
 37     final, extracted      +12.40      0           +5.59       --          0      15,891
 38     final, extracted      +7.31       0           +3.70       --          0      15,945
+39     global route          --          --          --          --          --     --
+40     final, extracted      -1.85       -3.0        +6.03       --          0      16,114
+41     final, extracted      -48.45      --          +1.51       --          0      --
 =====  ====================  ==========  ==========  ==========  ==========  =====  ==========
 
 Run 1 is the existing flow on its four-lane outline; run 3 was dropped
@@ -105,3 +108,6 @@ stopped in global routing. Run 37 is the layout of record, and a clean
 checkout's ``make signoff`` built it again exactly and signed it off
 (record ``signoff_run37.rst``).
 
+Runs 39 to 41 (record ``closure_ir.rst``) move the payload FIFO row onto
+the top bump row for the static drop. Run 39 stopped in global routing.
+Run 40 is the release 1.1 candidate (``PAYQ_ROW = bump_row``).

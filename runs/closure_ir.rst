@@ -1,0 +1,148 @@
+.. ------------------------------------------------------------------
+..  closure_ir.rst   Layout runs 39 to 41, FIFO row on the bump row
+.. ------------------------------------------------------------------
+
+==================================
+FIFO row on the bump row
+==================================
+
+Release 1.0 (layout run 37) meets the static drop limit by 0.5 mV: its
+sign-off run reads VDD 2.33 % (16.3 mV) and VSS 1.86 % (13.1 mV) in the
+workload's heavy window of 152.9 mW. Release 1.1 aims at 2.0 % (14.0 mV)
+on both nets without more power. These runs move the payload FIFO row and
+leave the grid of release 1.0 as it is. All of them start from the
+synthesized netlist of release 1.0.
+
+1 Cause
+=======
+
+In the sign-off run of run 37 the average drop is 1.84 mV on VDD and
+2.21 mV on VSS, and every point above 13 mV lies over the eight FIFO
+register files and the payload registers above them (x 50 to 125 um,
+y above 150 um). Sign-off charges each register file 7.8 to 7.9 mW of
+Liberty clock energy and the specification's 0.8 mW, so the row carries
+69 mW in 112 um of the north edge, 37 W/mm2 over its macros. The top row
+of bumps lies at y = 137.2 um, with VDD at x = 24.4 and 124.4 um and VSS
+at 74.4 and 174.4 um, and no bump row lies above it. Six macros stood
+between the two VDD bumps and all eight above the bump row. The grid study
+of release 1.0 had found that denser band M6 stops global routing, so the
+row itself was moved.
+
+2 Estimate
+==========
+
+``make ir-study`` (``scripts/ir_study.tcl`` and ``scripts/ir_study.py``)
+solves the drop of a layout stage with the powers of a sign-off run: a
+cell that synthesis named takes its own power from that run's
+``power/instances.tsv``, and repair, tree and port cells, which each layout
+numbers in its own order, take the mean power of their cell there, with
+the specification's per-macro figures added to the SRAMs. M8 and M9 take
+the sheet resistance of the sign-off IR run. Every layout below receives
+151 to 154 mW. On run 37's routed design the study reads 15.3 mV (VDD) and
+12.5 mV (VSS) against sign-off's 16.3 mV and 13.1 mV. A first form that
+kept only cells of the same name and master set 134 to 147 mW on the trial
+layouts and was replaced before the figures below were taken.
+
+Each floorplan was placed on two or three threads (trials A to R). The
+following table lists them with the study's drop on the placed design, the
+north band's horizontal overflow of the placer's trial route, the setup
+slack of the placement, and a global route of the design after the tree
+(the routing stage's layer adjustments).
+
+=====  ==========================================  =====  =====  ========  =====  ===============
+Trial  FIFO row                                    VDD    VSS    Overflow  Setup  Global route
+=====  ==========================================  =====  =====  ========  =====  ===============
+run37  under its pins, north edge                  14.95  12.22  14,082    +16.3  routed
+B      20 um apart from slice 0, north edge        12.28  10.36  15,032    +19.4  short at 137.9
+C      25 um apart from slice 0, north edge        11.15  9.28   46,063    +27.1  not tried
+D      pairs between bumps, north edge             11.08  9.13   38,509    +5.8   not tried
+J      under its pins, 8 um lower                  12.31  10.40  19,475    +17.3  passes
+I      under its pins, on the bump row             10.95  9.75   26,513    +22.0  short at 142.5
+L      20 um apart from slice 0, 8 um lower        10.09  8.87   6,619     +17.6  short at 137.9
+K      20 um apart from slice 0, on the bump row   9.06   8.40   18,992    +22.5  short at 137.9
+P      16 um apart to slice 7, on the bump row     10.18  9.30   23,004    +23.3  short at 141.9
+H      25 um apart from slice 0, 8 um lower        9.27   8.02   46,388    +5.3   not tried
+E      25 um apart from slice 0, on the bump row   8.36   7.70   45,615    +13.4  not tried
+F      pairs between bumps, on the bump row        8.09   7.40   29,680    +18.0  not tried
+R      one slice west of its pins, 8 um lower      12.35  10.91  14,518    +33.7  passes
+Q      one slice west of its pins, on the bump row 10.98  10.22  19,000    +35.3  passes
+=====  ==========================================  =====  =====  ========  =====  ===============
+
+Drops are in mV, overflow in tracks and setup in ps. Trial A (25 um apart,
+centred on the payload pins, north edge) was overwritten by run 39 before
+the final study; its first-form estimate read 11.6 mV and 12.9 mV, the VSS
+worst at slice 0 by the west edge, and its overflow 22,781 tracks.
+
+Centring the row on the bump row gives the larger gain. Every row that
+reached past x = 137 um failed global routing, which names the same cut in
+each case: ``2972 nets must cross the edge of the area from (0.0, 0.0) to
+(137.9, 174.4) um, but at these settings the router counts 2660 tracks
+across it`` (trial K after the tree). There the lanes hand over to the
+egress over CHUNK 6 of the south row, which already blocks M1 to M4, and
+run 37's row had a gap between slices 6 and 7 at that x. Trial Q keeps the
+row's spacing, one slice west of its pins, and ends at 134.9 um.
+
+3 Runs
+======
+
+Runs 39 to 41 ran on eight threads, as ``make layout`` does.
+
+Run 39 laid out trial K. Global routing stopped at the first call
+(``GRT-0116``) with the same cut: ``2828 nets must cross the edge of the
+area from (0.0, 0.0) to (137.9, 174.4) um, but at these settings the router
+counts 2615 tracks across it``.
+
+Run 40 laid out trial Q (``PAYQ_ROW = bump_row``) and routed with no
+violation. It was taken through three sign-off checks on its own
+(``signoff run --only ir``, then ``--only slack,electrical``):
+
+- ir: VDD 1.843 % (12.9 mV) at ``u_payq.slice[3].u_rf.u_mem`` (71.5,
+  137.2) and VSS 1.594 % (11.2 mV) at ``u_payq.slice[0].u_rf.u_mem``
+  (27.1, 137.2). The study had expected 12.2 mV and 11.2 mV.
+- power of the heavy window: 154.9 mW (118.1 mW of cells and macro Liberty
+  power and 36.8 mW of the specification's macro figures), 2.0 mW over
+  run 37. The clock tree takes 0.6 mW more and setup repair buffers 1.2 mW
+  more.
+- slack: func setup at SS -2.9 ps on ``desc_valid`` to
+  ``u_intake.g_fifo[0].u_word_gate.group3.u_icg/ENA`` (two endpoints miss,
+  by 4.8 ps in all). Hold passes, +7.0 ps at FF at worst.
+- electrical: two pins over the 150 ps slew limit (``rebuffer7956/A``
+  165 ps at SS, 174 ps at FF, and ``rebuffer31280/A`` 155 ps at FF). The
+  routed ECO found the driver of the first short of setup room (32.4 ps).
+
+The intake's descriptor FIFO words and their clock gates followed the rest
+of the intake east to x = 190 um, where run 37 had them at x = 93 to 107 um,
+about 150 um from ``desc_valid`` at the north-west corner. Run 41 held them
+in a region between their pins and the FIFO row. Their gates then stood at
+x = 58 um and the placement's overflow fell to 5,792 tracks, but global
+routing left setup at -61.8 ps and the final timing read -48.5 ps at SS on
+the locator's compare stage (``u_locate.lk3_dist`` to ``u_locate.lk4_less``),
+and the routed ECO took out 122 hold cells. The region was dropped.
+
+The following table compares the runs with run 37. Setup is func at SS
+and hold the worst of the nine sessions, both from the flow's final
+timing; the drop is sign-off's where it was run and the flow's own estimate
+after the tree otherwise.
+
+====  ==============================  ========  ======  ===================  ========
+Run   Change                          Setup     Hold    Drop, VDD / VSS      Power
+====  ==============================  ========  ======  ===================  ========
+37    release 1.0                     +12.40    +5.59   16.3 / 13.1 mV       152.9 mW
+39    trial K                         global route stopped
+40    trial Q, ``bump_row``           -1.85     +6.03   12.9 / 11.2 mV       154.9 mW
+41    run 40, descriptor words        -48.45    +1.51   11.2 / 12.3 mV       not run
+      region                                            (flow estimate)
+====  ==============================  ========  ======  ===================  ========
+
+4 State
+=======
+
+Run 40 meets the drop target with 1.1 mV to spare on VDD and 2.8 mV on
+VSS, and the FIFO row's floorplan is the release 1.1 candidate. It is not
+yet the layout of record: sign-off setup misses by 2.9 ps on the
+``desc_valid`` input, two pins break the slew limit, and the heavy window
+takes 2.0 mW (1.3 %) more power than release 1.0, against the target of
+no more. ``PAYQ_ROW`` therefore defaults to ``north_edge``, which
+builds release 1.0's layout. Not run on any layout of the new row: the full
+sign-off run, the own checks (scan, skew in shift, IR in shift), the
+views, and the shift-mode figures of sign-off.
