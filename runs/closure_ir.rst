@@ -101,14 +101,21 @@ violation. It was taken through three sign-off checks on its own
   (27.1, 137.2). The study had expected 12.2 mV and 11.2 mV.
 - power of the heavy window: 154.9 mW (118.1 mW of cells and macro Liberty
   power and 36.8 mW of the specification's macro figures), 2.0 mW over
-  run 37. The clock tree takes 0.6 mW more and setup repair buffers 1.2 mW
-  more.
+  run 37. Setup repair buffers take 1.18 mW more, 0.94 mW of it in the
+  FIFO row's columns (x 60 to 140 um), where the payload's write and read
+  data, which switch on nearly every cycle of the heavy window, now run
+  about 25 um farther. The clock tree takes 0.60 mW more and hold cells
+  0.21 mW.
 - slack: func setup at SS -2.9 ps on ``desc_valid`` to
   ``u_intake.g_fifo[0].u_word_gate.group3.u_icg/ENA`` (two endpoints miss,
   by 4.8 ps in all). Hold passes, +7.0 ps at FF at worst.
 - electrical: two pins over the 150 ps slew limit (``rebuffer7956/A``
   165 ps at SS, 174 ps at FF, and ``rebuffer31280/A`` 155 ps at FF). The
   routed ECO found the driver of the first short of setup room (32.4 ps).
+
+A clean clone of the commit that adds ``PAYQ_ROW`` rebuilt run 40 exactly
+with ``make layout PAYQ_ROW=bump_row`` (routed DEF SHA-1 ``7a4cdc53``), and
+the default row rebuilt run 37 exactly (``5fe64977``).
 
 The intake's descriptor FIFO words and their clock gates followed the rest
 of the intake east to x = 190 um, where run 37 had them at x = 93 to 107 um,
@@ -118,6 +125,10 @@ x = 58 um and the placement's overflow fell to 5,792 tracks, but global
 routing left setup at -61.8 ps and the final timing read -48.5 ps at SS on
 the locator's compare stage (``u_locate.lk3_dist`` to ``u_locate.lk4_less``),
 and the routed ECO took out 122 hold cells. The region was dropped.
+A routing stage with ``repair_timing -recover_power`` after the setup
+repair was tried on run 40's database to win back the power. Setup at the
+global routes was still -33.7 ps after repair, so no slack was left to
+give, and the trial was stopped and not recorded as a run.
 
 The following table compares the runs with run 37. Setup is func at SS
 and hold the worst of the nine sessions, both from the flow's final
