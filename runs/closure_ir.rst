@@ -145,6 +145,13 @@ Run   Change                          Setup     Hold    Drop, VDD / VSS      Pow
       region                                            (flow estimate)
 ====  ==============================  ========  ======  ===================  ========
 
+The floorplan check (``make check-floorplan``) takes the row with
+``--payq-row``. Its rule for the bump row passed run 40's placement and,
+run on run 37's placement, failed it on each macro (``PAYQ macro at x 37.7
+is not centred on the bump row at y 137.21``). Its rule for the north edge
+passed run 37 and failed run 40 (``PAYQ row is not against the north
+edge``). The broken floorplan of ``make check-floorplan-bad`` still fails.
+
 4 State
 =======
 
