@@ -19,7 +19,7 @@ SUPPLY_LAYERS = {"M8", "M9"}
 NORTH = ("desc_", "pay_", "seg_")
 EAST = ("rtx_", "dma_")
 OUTSIDE_CHAINS = re.compile(r"^u_test[./].*(reset.*stage|phase_count)")
-FIRST_STAGE = re.compile(r"[./]stage1\b")
+FIRST_STAGE = re.compile(r"[./]u_sync_\w+[./]stage1\b")
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/lef")
 
 failures = []
