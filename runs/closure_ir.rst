@@ -150,7 +150,13 @@ The floorplan check (``make check-floorplan``) takes the row with
 run on run 37's placement, failed it on each macro (``PAYQ macro at x 37.7
 is not centred on the bump row at y 137.21``). Its rule for the north edge
 passed run 37 and failed run 40 (``PAYQ row is not against the north
-edge``). The broken floorplan of ``make check-floorplan-bad`` still fails.
+edge``). On run 40 it first failed chain 13 for ending on
+``u_intake.stage1[62]``, the intake's own pipeline register, which its name
+rule took for a synchronizer's first stage. The scan stitch, which finds
+synchronizers by their connections, had judged it right. The rule now names
+the synchronizer instances (``u_sync_*``), and the broken floorplan of
+``make check-floorplan-bad`` gained a chain that ends on one and still
+fails.
 
 4 State
 =======
