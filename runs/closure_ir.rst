@@ -49,24 +49,24 @@ north band's horizontal overflow of the placer's trial route, the setup
 slack of the placement, and a global route of the design after the tree
 (the routing stage's layer adjustments).
 
-=====  ==========================================  =====  =====  ========  =====  ===============
-Trial  FIFO row                                    VDD    VSS    Overflow  Setup  Global route
-=====  ==========================================  =====  =====  ========  =====  ===============
-run37  under its pins, north edge                  14.95  12.22  14,082    +16.3  routed
-B      20 um apart from slice 0, north edge        12.28  10.36  15,032    +19.4  short at 137.9
-C      25 um apart from slice 0, north edge        11.15  9.28   46,063    +27.1  not tried
-D      pairs between bumps, north edge             11.08  9.13   38,509    +5.8   not tried
-J      under its pins, 8 um lower                  12.31  10.40  19,475    +17.3  passes
-I      under its pins, on the bump row             10.95  9.75   26,513    +22.0  short at 142.5
-L      20 um apart from slice 0, 8 um lower        10.09  8.87   6,619     +17.6  short at 137.9
-K      20 um apart from slice 0, on the bump row   9.06   8.40   18,992    +22.5  short at 137.9
-P      16 um apart to slice 7, on the bump row     10.18  9.30   23,004    +23.3  short at 141.9
-H      25 um apart from slice 0, 8 um lower        9.27   8.02   46,388    +5.3   not tried
-E      25 um apart from slice 0, on the bump row   8.36   7.70   45,615    +13.4  not tried
-F      pairs between bumps, on the bump row        8.09   7.40   29,680    +18.0  not tried
-R      one slice west of its pins, 8 um lower      12.35  10.91  14,518    +33.7  passes
-Q      one slice west of its pins, on the bump row 10.98  10.22  19,000    +35.3  passes
-=====  ==========================================  =====  =====  ========  =====  ===============
+=====  ==============================================  =====  =====  ========  =====  ===============
+Trial  FIFO row                                        VDD    VSS    Overflow  Setup  Global route
+=====  ==============================================  =====  =====  ========  =====  ===============
+run37  under its pins, north edge                      14.95  12.22  14,082    +16.3  routed
+B      20 um apart from slice 0, north edge            12.28  10.36  15,032    +19.4  short at 137.9
+C      25 um apart from slice 0, north edge            11.15  9.28   46,063    +27.1  not tried
+D      pairs between bumps, north edge                 11.08  9.13   38,509    +5.8   not tried
+J      under its pins, 8 um lower                      12.31  10.40  19,475    +17.3  passes
+I      under its pins, on the bump row                 10.95  9.75   26,513    +22.0  short at 142.5
+L      20 um apart from slice 0, 8 um lower            10.09  8.87   6,619     +17.6  short at 137.9
+K      20 um apart from slice 0, on the bump row       9.06   8.40   18,992    +22.5  short at 137.9
+P      16 um apart to slice 7, on the bump row         10.18  9.30   23,004    +23.3  short at 141.9
+H      25 um apart from slice 0, 8 um lower            9.27   8.02   46,388    +5.3   not tried
+E      25 um apart from slice 0, on the bump row       8.36   7.70   45,615    +13.4  not tried
+F      pairs between bumps, on the bump row            8.09   7.40   29,680    +18.0  not tried
+R      one slice west of its pins, 8 um lower          12.35  10.91  14,518    +33.7  passes
+Q      one slice west of its pins, on the bump row     10.98  10.22  19,000    +35.3  passes
+=====  ==============================================  =====  =====  ========  =====  ===============
 
 Drops are in mV, overflow in tracks and setup in ps. Trial A (25 um apart,
 centred on the payload pins, north edge) was overwritten by run 39 before
@@ -139,7 +139,7 @@ after the tree otherwise.
 Run   Change                          Setup     Hold    Drop, VDD / VSS      Power
 ====  ==============================  ========  ======  ===================  ========
 37    release 1.0                     +12.40    +5.59   16.3 / 13.1 mV       152.9 mW
-39    trial K                         global route stopped
+39    trial K, stopped in routing     --        --      --                   --
 40    trial Q, ``bump_row``           -1.85     +6.03   12.9 / 11.2 mV       154.9 mW
 41    run 40, descriptor words        -48.45    +1.51   11.2 / 12.3 mV       not run
       region                                            (flow estimate)
