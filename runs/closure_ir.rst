@@ -158,6 +158,13 @@ the synchronizer instances (``u_sync_*``), and the broken floorplan of
 ``make check-floorplan-bad`` gained a chain that ends on one and still
 fails.
 
+.. figure:: run40_layout.png
+   :width: 700
+
+   Layout run 40, drawn by ``make floorplan-picture PAYQ_ROW=bump_row``
+   (``scripts/layout_picture.py``) and copied here. The FIFO row stands in
+   the middle of the north band, the intake (blue) east of the die centre.
+
 4 State
 =======
 
