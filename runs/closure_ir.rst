@@ -165,15 +165,53 @@ fails.
    (``scripts/layout_picture.py``) and copied here. The FIFO row stands in
    the middle of the north band, the intake (blue) east of the die centre.
 
-4 State
+4 Sign-off of run 40
+====================
+
+A clean clone of the commit that adds the floorplan check's synchronizer
+rule ran ``make signoff PAYQ_ROW=bump_row CPUS=0-14 SIGNOFF_JOBS=12``. It
+rebuilt run 40 exactly and ran the views, the whole sign-off command and
+the own checks. The verdict is SIGNOFF FAIL: 25 checks pass, and slack,
+electrical and record fail. Lock does not apply in that clone, which has
+no locked copy beside it, and frozen, antenna, rebuilt, levels and faults
+do not apply as in release 1.0. The following table compares the main
+figures with release 1.0's.
+
+===================================  ================  ================
+Figure                               Release 1.0       Run 40
+===================================  ================  ================
+static drop, VDD                     2.33 % (16.3 mV)  1.84 % (12.9 mV)
+static drop, VSS                     1.86 % (13.1 mV)  1.59 % (11.2 mV)
+power, heavy window                  152.9 mW          154.9 mW
+func setup at SS                     +13.8 ps          -2.9 ps
+hold at FF                           +2.4 ps           +7.0 ps
+data slew, worst at SS               142.2 ps          165.1 ps (1 pin)
+clock-pin slew at TT                 54.2 ps           42.8 ps
+placed cells                         100,891           103,737
+skew, core_clk at SS                 46.7 ps           52.8 ps
+skew, shift groups at SS             31.8 to 45.8 ps   38.3 to 52.5 ps
+SRAM branch lead at SS (spread)      4.5 ps (42.6)     5.6 ps (54.5)
+SLVT share of cells                  13.40 %           12.79 %
+hold cells                           2.25 %            3.02 %
+IR view, heavy window at 1.25x       2.91 % VDD        2.30 % VDD
+static IR at 1.25x, full shift       0.37 / 0.43 %     0.39 / 0.42 %
+scan shift and reload                0 of 44,904       0 of 44,904
+===================================  ================  ================
+
+The record check fails only on setup slack (-2.9 ps against the recorded
++13.8 ps, which allows 13.6 ps). The 2.0 mW of extra power is within its
+2 % and passes there, but not the release 1.1 target. Every own check and
+view check passed.
+
+5 State
 =======
 
 Run 40 meets the drop target with 1.1 mV to spare on VDD and 2.8 mV on
 VSS, and the FIFO row's floorplan is the release 1.1 candidate. It is not
 yet the layout of record: sign-off setup misses by 2.9 ps on the
 ``desc_valid`` input, two pins break the slew limit, and the heavy window
-takes 2.0 mW (1.3 %) more power than release 1.0, against the target of
-no more. ``PAYQ_ROW`` therefore defaults to ``north_edge``, which
-builds release 1.0's layout. Not run on any layout of the new row: the full
-sign-off run, the own checks (scan, skew in shift, IR in shift), the
-views, and the shift-mode figures of sign-off.
+takes 2.0 mW (1.3 %) more power than release 1.0, against the target of no
+more. ``PAYQ_ROW`` therefore defaults to ``north_edge``, which builds
+release 1.0's layout. The core tree's skew rose from 46.7 to 52.8 ps at SS,
+still within 60 ps. Release 1.1 is not cut, and neither its record run
+(``make signoff-record``) nor a release run was made.
