@@ -20,8 +20,10 @@ SYNTH_VERSION = $(shell gatesyn --version)
 SIM_VERSION   = $(shell poppy --version)
 EQUIV_VERSION = $(shell eqcheck --version)
 
-# A layout stage: one session of the router on a script
-LAYOUT_RUN = $(LAYPNR) -threads $(THREADS) -no_splash -exit
+# A layout stage: one session of the router on a script. The routing
+# stage sources the router's own repair on extracted routes from here.
+ROUTED_REPAIR := tools/routed_repair.tcl
+LAYOUT_RUN = PNR_ROUTED_REPAIR=$(ROUTED_REPAIR) $(LAYPNR) -threads $(THREADS) -no_splash -exit
 
 # ------------------------------------------------------------------
 #  Synthesis
