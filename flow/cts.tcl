@@ -178,6 +178,40 @@ detailed_placement
 report_branch "after the tree" $register_pins $sram_pins
 
 # ------------------------------------------------------------------
+#  Clock gates enabled from ports
+# ------------------------------------------------------------------
+
+# A gate high in the tree gets its clock about 100 ps before its own
+# registers, while its enable from a port counts from the registers'
+# mean. Delay cells before its clock pin move the gate and its registers
+# later together: the registers stay inside the tree's spread, and their
+# paths onward keep over 50 ps of setup slack (layout run 40).
+estimate_parasitics -placement
+set port_gate_pins {}
+foreach pattern $port_gates {
+  foreach cell [get_cells $pattern] {
+    lappend port_gate_pins [get_full_name $cell]/CLK
+  }
+}
+if {[llength $port_gate_pins] == 0} {
+  error "no clock gate matches $port_gates"
+}
+foreach pin $port_gate_pins {
+  set start [mean_arrival [list $pin] slow]
+  set delays 0
+  while {[mean_arrival [list $pin] slow] < $start + $port_gate_lag && $delays < 4} {
+    insert_buffer -buffer_cell $port_gate_cell -load_pins [get_pins $pin] \
+      -buffer_name port_gate_delay -net_name port_gate_delay
+    estimate_parasitics -placement
+    incr delays
+  }
+  puts [format "Port gate %s: %d delay cells, clock %.1f ps later at SS" \
+    $pin $delays [expr {[mean_arrival [list $pin] slow] - $start}]]
+}
+set_dont_touch [get_cells port_gate_delay*]
+detailed_placement
+
+# ------------------------------------------------------------------
 #  Repair with the tree
 # ------------------------------------------------------------------
 

@@ -10,7 +10,7 @@ PNR_NETLIST ?= $(SYN_DIR)/txe_synth.v
 PNR_SDC     ?= constraints/txe_func.sdc
 
 PNR_SETUP   := flow/setup.tcl
-PAYQ_ROW    ?= north_edge
+PAYQ_ROW    ?= bump_row
 PNR_ENV      = PNR_DIR=$(PNR_DIR) PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PAYQ_ROW=$(PAYQ_ROW)
 
 # $(call pnr_stage,STAGE,SCRIPT[,MODE]): one stage in a fresh session
@@ -36,7 +36,7 @@ endef
 #   7_cts            6_place, constraints, clock trees, grid estimate
 #   8_capture        7_cts, capture constraints, test-mode balance, hold
 #   9_shift          8_capture, shift constraints, hold
-#   10_route         9_shift, constraints, routing
+#   10_route         9_shift, constraints, routing, routed repair
 #   eco_hold         10_route, hold, setup, slew and hold cells of each mode and corner, extracted
 #   11_eco           10_route, eco_hold, hold cells in and out, slew buffers, rerouting
 #   txe_final        11_eco, constraints, final reports
@@ -88,7 +88,7 @@ $(PNR_DIR)/9_shift.odb $(PNR_DIR)/9_shift.def &: $(PNR_DIR)/9_shift.sha1
 	$(call pnr_stage,9_shift,hold.tcl,shift)
 
 $(PNR_DIR)/10_route.sha1: $(PNR_DIR)/9_shift.odb FORCE
-	$(call stamp,$(call hash,$< $(PNR_SDC) $(PNR_SETUP) flow/clocks.tcl flow/route.tcl))
+	$(call stamp,$(call hash,$< $(PNR_SDC) $(PNR_SETUP) flow/clocks.tcl flow/route.tcl $(ROUTED_REPAIR)))
 $(PNR_DIR)/10_route.odb $(PNR_DIR)/10_route.def &: $(PNR_DIR)/10_route.sha1
 	$(call pnr_stage,10_route,route.tcl)
 

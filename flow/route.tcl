@@ -56,6 +56,20 @@ detailed_route \
   -top_routing_layer    M7 \
   -droute_end_iter      64
 
+# Setup and slew on the extracted routes, func at SS, with the router's
+# own repair (tools/README.rst): the nets it changes are routed and
+# extracted again, and rounds that lose are taken back. Hold stays with
+# the ECO, which times every mode and corner.
+if {![info exists ::env(PNR_ROUTED_REPAIR)] || ![file readable $::env(PNR_ROUTED_REPAIR)]} {
+  error "PNR_ROUTED_REPAIR names no readable script of the routed repair"
+}
+via_resistances
+source $::env(PNR_ROUTED_REPAIR)
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+report_worst_slack -max
+report_tns -max
+report_check_types -max_slew -violators
+
 # ASAP7 has no antenna rules, so this finds nothing; it runs for kits
 # that have them
 check_antennas

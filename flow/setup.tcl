@@ -117,13 +117,17 @@ proc connect_supplies {} {
 # kit's via resistances, which the technology LEF leaves at zero, and one
 # corner is loaded a session. Layout run 16 read 11 ps less setup slack
 # without them.
-proc extract_timing {} {
+proc via_resistances {} {
   set rc [open $::platform_dir/setRC.tcl]
   set tech [ord::get_db_tech]
   foreach {all layer kilohms} [regexp -all -inline -line {^set_layer_rc -via (V\d) -resistance (\S+)} [read $rc]] {
     [$tech findLayer $layer] setResistance [expr {1000.0 * $kilohms}]
   }
   close $rc
+}
+
+proc extract_timing {} {
+  via_resistances
   extract_parasitics -for_timing -ext_model_file $::platform_dir/rcx_patterns.rules
 }
 
@@ -232,7 +236,7 @@ set payq_reg_band      5.4
 set row_min_width      14.0
 
 # FIFO row against the north edge (release 1.0) or on the top bump row
-set payq_row [expr {[info exists ::env(PAYQ_ROW)] ? $::env(PAYQ_ROW) : "north_edge"}]
+set payq_row [expr {[info exists ::env(PAYQ_ROW)] ? $::env(PAYQ_ROW) : "bump_row"}]
 if {$payq_row ni {north_edge bump_row}} {
   error "PAYQ_ROW is $payq_row, not north_edge or bump_row"
 }
@@ -327,6 +331,19 @@ set sram_delay_cell     BUFx2_ASAP7_75t_L
 set sram_far_pin        10.0
 set sram_far_gate       ICGx4_ASAP7_75t_L
 
+# Clock gates whose enable comes from an input port: each gets delay
+# cells before its clock pin until its clock comes this much later than
+# the tree gave it. In layout run 40 the descriptor word gates took their
+# clock 100 ps before their registers and the enable from desc_valid
+# missed by 2.9 ps at sign-off; the egress gates on seg_tready met by
+# 1.4 ps in the flow. With the word gates alone (layout run 43) the
+# layout took 1,100 more hold cells and kept 1 ps less hold than with
+# all four (run 42).
+set port_gates          {u_intake.g_fifo*.u_word_gate.*.u_icg
+                         u_egress.u_skid_gate.*.u_icg u_egress.u_out_gate.*.u_icg}
+set port_gate_lag       15
+set port_gate_cell      BUFx2_ASAP7_75t_L
+
 # In test modes the fabric registers' mean comes within this of the
 # core registers'
 set fabric_tolerance    10
@@ -372,6 +389,13 @@ set eco_slew_limit      140
 # capacitance limits, in percent: the detailed routes of layout run 16
 # came out up to 34 ps over the 150 ps limit on repair buffers' nets
 set route_repair_margin 20
+
+# Repair on the extracted detailed routes, func at SS: setup to this
+# margin in ps, and slew this many percent inside the 150 ps limit, which
+# puts it at the 140 ps that the ECO lists (layout run 40 left two pins
+# over 150 ps and setup at -1.9 ps after routing)
+set routed_setup_margin 5
+set routed_slew_margin  7
 
 # Capacity kept back in global routing: M2 serves the cells' pins
 set route_adjust_m2     0.5
