@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 .PHONY: pnr-floorplan pnr-pdn pnr-place pnr-cts pnr-route pnr-final final-timing gds layout floorplan-picture \
-        pnr-picture early-def check-floorplan check-floorplan-bad ir-study
+        pnr-picture early-def check-floorplan check-floorplan-bad ir-study power-estimate
 
 PNR_DIR     ?= build/pnr
 PNR_NETLIST ?= $(SYN_DIR)/txe_synth.v
@@ -247,6 +247,18 @@ ir-study:
 	    || { tail -20 $(IR_STUDY_DIR)/study.log; exit 1; }
 	@grep '^Study powers' $(IR_STUDY_DIR)/study.log
 	python3 scripts/ir_study.py summary --work $(IR_STUDY_DIR)
+
+# Heavy-window cell power of a stage's DEF with a sign-off run's pin
+# activity, to compare layouts (scripts/power_estimate.tcl)
+ESTIMATE_STAGE   ?= txe_final
+ESTIMATE_SIGNOFF ?= build/signoff/txe
+
+power-estimate: $(PNR_DIR)/$(ESTIMATE_STAGE).def
+	ESTIMATE_DEF=$< ESTIMATE_SIGNOFF=$(ESTIMATE_SIGNOFF) $(PNR_ENV) \
+	    $(PIN) openroad -threads $(THREADS) -no_splash -exit scripts/power_estimate.tcl \
+	    >$(PNR_DIR)/power_estimate_$(ESTIMATE_STAGE).log 2>&1 \
+	    || { tail -20 $(PNR_DIR)/power_estimate_$(ESTIMATE_STAGE).log; exit 1; }
+	@grep '^Power estimate' $(PNR_DIR)/power_estimate_$(ESTIMATE_STAGE).log
 
 check-floorplan: $(PNR_DIR)/6_place.def $(PNR_DIR)/scan_chains.txt
 	$(FLOORPLAN_CHECK) --def $(PNR_DIR)/6_place.def --chains $(PNR_DIR)/scan_chains.txt \
