@@ -270,7 +270,7 @@ check-floorplan-bad:
 	@mkdir -p $(PNR_DIR)
 	@$(FLOORPLAN_CHECK) --def tests/cases/floorplan_bad/placed.def \
 	    --chains tests/cases/floorplan_bad/scan_chains.txt \
-	    --settings tests/cases/floorplan_bad/setup.tcl >$(PNR_DIR)/check_floorplan_bad.log 2>&1; \
+	    --settings tests/cases/floorplan_bad/setup.tcl --payq-row north_edge >$(PNR_DIR)/check_floorplan_bad.log 2>&1; \
 	status=$$?; cat $(PNR_DIR)/check_floorplan_bad.log; \
 	if [ $$status -eq 1 ] && grep -q '^FAIL check_floorplan' $(PNR_DIR)/check_floorplan_bad.log; then \
 	    echo "check_floorplan failed the broken floorplan, as it should"; \

@@ -315,7 +315,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--settings", required=True)
-    parser.add_argument("--payq-row", choices=("north_edge", "bump_row"), default="bump_row")
+    parser.add_argument("--payq-row", choices=("north_edge", "bump_row"), default="north_edge")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
