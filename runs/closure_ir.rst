@@ -1,5 +1,5 @@
 .. ------------------------------------------------------------------
-..  closure_ir.rst   Layout runs 39 to 41, FIFO row on the bump row
+..  closure_ir.rst   Layout runs 39 to 47, FIFO row on the bump row
 .. ------------------------------------------------------------------
 
 ==================================
@@ -203,8 +203,8 @@ The record check fails only on setup slack (-2.9 ps against the recorded
 2 % and passes there, but not the release 1.1 target. Every own check and
 view check passed.
 
-5 State
-=======
+5 State after run 40
+====================
 
 Run 40 meets the drop target with 1.1 mV to spare on VDD and 2.8 mV on
 VSS, and the FIFO row's floorplan is the release 1.1 candidate. It is not
@@ -215,3 +215,135 @@ more. ``PAYQ_ROW`` therefore defaults to ``north_edge``, which builds
 release 1.0's layout. The core tree's skew rose from 46.7 to 52.8 ps at SS,
 still within 60 ps. Release 1.1 is not cut, and neither its record run
 (``make signoff-record``) nor a release run was made.
+
+6 Setup, slew and power on the bump row
+=======================================
+
+Runs 42 to 47 keep run 40's floorplan and placement (every one of them
+placed the design exactly as run 40 did, DEF of the placement SHA-1
+``d81edbef``) and change the clock tree and the routing stage. All ran on
+eight threads.
+
+6.1 Causes
+----------
+
+``desc_valid`` missed at the clock-gating check of the two descriptor word
+gates, ``u_intake.g_fifo[0..1].u_word_gate.group3.u_icg``. In run 40 the
+gates stood at x = 190 um, 240 um by wire from the pin, and the path took
+50 ps of logic, 50 ps of buffers and 48 ps of wire after the 305 ps port
+delay. The router's failing-path report put the best buffered wire over
+that distance at 79.5 ps against the path's 98.7 ps of buffers and wire,
+but the router's repair on run 40's extracted routes ended at -1.06 ps on
+the same gate, with one cell resized. The gates
+themselves took their clock at 255 ps at SS, about 100 ps before the
+registers' mean of 355 ps, since a gate stands high in its tree, while the
+port delay counts from a register near the mean. Their 256 word registers
+stood at the mean (351.5 to 356.2 ps) with at least 177 ps of setup slack
+onward. The egress gates on ``seg_tready`` took their clock at 190 and
+196 ps and met by 1.4 and 1.7 ps in the flow.
+
+The two slew pins (``rebuffer7956/A``, ``rebuffer31280/A``) were left by the
+routed ECO, whose slew buffer goes in only where the driver has 25 ps of
+setup room: the driver of the first had 32.4 ps, under the 35 ps needed.
+
+6.2 Changes
+-----------
+
+- The clock tree stage puts delay cells (BUFx2, LVT) before the clock pin of
+  each clock gate whose enable comes from an input port, until the gate's
+  clock comes at least 15 ps later (``port_gates``, ``port_gate_lag``). One
+  cell gave 24.7 to 28.0 ps at SS on each of the four gates. The gate and
+  its registers move together, and the registers stay inside the tree's
+  spread. In run 42 the word registers keep 141 ps of setup slack onward,
+  the egress skid registers 258 ps and the egress output registers, which
+  drive the segment outputs, 12.9 ps.
+- The routing stage repairs setup and slew on the extracted detailed routes
+  (func at SS, a 5 ps setup margin and slew 7 % inside the 150 ps limit)
+  with the router's own repair, which routes and extracts again only the
+  nets that it changed and takes back a round that loses
+  (``tools/routed_repair.tcl``). Hold stays with the ECO.
+
+6.3 Runs
+--------
+
+Setup is func at SS and hold the worst of the nine sessions, both from the
+flow's final timing; hold cells are a share of the cell area. Power is the
+heavy window's, from the instance powers of sign-off's ``ir`` check and the
+specification's 36.8 mW of macro figures where that check was run
+(``signoff run --only ir``); otherwise from ``make power-estimate``
+(``scripts/power_estimate.tcl``), which prices the layout's cells with the
+pin activity of run 40's sign-off run and is used only for differences
+(it read run 40 at 104.3 mW of cells and run 42 at 103.7 mW).
+
+====  ==========================================  ======  =====  =====  ==============  ===========================
+Run   Change from run 40                          Setup   Hold   Hold   Drop, VDD /     Power
+                                                                 cells  VSS
+====  ==========================================  ======  =====  =====  ==============  ===========================
+40    --                                          -1.85   +6.03  3.02   12.9 / 11.2 mV  154.9 mW
+42    delay cells on the four port-enabled        +6.56   +6.69  2.82   12.8 / 11.1 mV  153.8 mW
+      gates, repair on the extracted routes
+43    as 42, the two word gates alone             +6.16   +5.70  3.21   --              --
+44    as 42, placement and repairs priced for     --      --     --     --              --
+      the power of random inputs
+45    as 42, repairs give spare slack for area    +5.67   +5.37  3.01   --              estimate +0.9 mW on run 42
+      and power
+46    as 42, non-default rule on the tree's       +9.41   +5.16  2.75   12.9 / 11.1 mV  154.6 mW
+      root nets alone
+47    as 42, hold margin 7 ps in place of 10      +8.21   +6.10  3.06   --              --
+====  ==========================================  ======  =====  =====  ==============  ===========================
+
+In run 42 the routing stage found the detailed routes at -61.4 ps (the
+repairing stages load every output with 10 fF, which the func constraints
+do not), and three rounds of the routed repair brought them to +3.1 ps with
+no pin over the limit; the ECO then buffered five slew drivers and edited
+six hold endpoints. The final func setup at SS is +6.56 ps and no pin is
+over 150 ps in any session.
+
+Run 43 kept the egress gates as the tree built them. It met setup too, but
+took 1,137 more hold cells and kept 1 ps less hold, so run 42's list stands.
+
+Run 44 priced the placement and every repair for the power of random
+inputs, to shorten the most active nets. Global routing stopped at its
+first call (``GRT-0116``): ``2741 nets must cross the edge of the area from
+(0.0, 0.0) to (97.5, 174.4) um, but at these settings the router counts
+2639 tracks across it``.
+
+Run 45 let the repairs give slack beyond their target for area and power.
+It placed more hold cells and the estimate read 0.9 mW more than run 42.
+
+Run 46 kept the tree's non-default routing rule on its root nets alone,
+where the flow gives it to half of the tree's levels. The tree's buffers
+took 0.06 mW less, but setup and slew repair buffers took 0.62 mW more,
+and sign-off's ``ir`` check read 154.6 mW (0.7 mW over run 42) with the
+same drop.
+
+Run 47 lowered the hold margin of the tree and test-mode stages to 7 ps,
+to spare hold cells; the changed repairs placed 715 more hold cells than
+run 42, not fewer.
+
+A power recovery on run 42's extracted routes (every cell with more than
+30 ps of setup slack given to power, then routed again) was tried on the
+routed database: it resized 7,962 cells, the estimate fell by 0.15 mW, and
+setup went back to -1.88 ps with two pins over the slew limit. It was not
+kept and is not counted as a run.
+
+.. figure:: run42_layout.png
+   :width: 700
+
+   Layout run 42, drawn by ``scripts/layout_picture.py`` from its final DEF
+   and copied here. The placement is run 40's.
+
+6.4 Power
+---------
+
+Against release 1.0, run 42's heavy window takes 0.9 mW more (153.8 mW
+against 152.9 mW). By sign-off's instance powers, the setup repair
+buffers take 0.76 mW more (7.08 against 6.32 mW) and the clock tree
+buffers 0.59 mW more (8.84 against 8.25 mW, 1,545 buffers against 1,449),
+while the slew buffers take 0.55 mW less and the hold cells the same. The
+register tree now spans the registers on both sides of the FIFO row, which
+stands in the middle of the north band, and the write and read data of the
+row run farther than at the north edge (section 2). Runs 44 to 47 and the
+routed recovery found no change that wins this back without a cost in
+routing or timing, so the release 1.1 target of no more power than
+release 1.0 is missed by 0.9 mW (0.6 %).

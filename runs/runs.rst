@@ -63,6 +63,12 @@ Run    Stage reached         WNS         TNS         Hold WNS    Overflow    DRC
 39     global route          --          --          --          --          --     --
 40     final, extracted      -1.85       -3.0        +6.03       --          0      16,114
 41     final, extracted      -48.45      --          +1.51       --          0      --
+42     final, extracted      +6.56       0           +6.69       --          0      15,874
+43     final, extracted      +6.16       0           +5.70       --          0      16,206
+44     global route          --          --          --          --          --     --
+45     final, extracted      +5.67       0           +5.37       --          0      16,094
+46     final, extracted      +9.41       0           +5.16       --          0      16,023
+47     final, extracted      +8.21       0           +6.10       --          0      16,158
 =====  ====================  ==========  ==========  ==========  ==========  =====  ==========
 
 Run 1 is the existing flow on its four-lane outline; run 3 was dropped
@@ -110,4 +116,8 @@ checkout's ``make signoff`` built it again exactly and signed it off
 
 Runs 39 to 41 (record ``closure_ir.rst``) move the payload FIFO row onto
 the top bump row for the static drop. Run 39 stopped in global routing.
-Run 40 is the release 1.1 candidate (``PAYQ_ROW = bump_row``).
+Run 40 was the first release 1.1 candidate (``PAYQ_ROW = bump_row``).
+Runs 42 to 47 (same record) keep its placement, delay the clock of the
+port-enabled gates and repair the extracted routes (run 42), and try
+changes for power; run 44 stopped in global routing. Run 42 is the release
+1.1 candidate.
