@@ -338,9 +338,11 @@ set sram_far_gate       ICGx4_ASAP7_75t_L
 # missed by 2.9 ps at sign-off; the egress gates on seg_tready met by
 # 1.4 ps in the flow. With the word gates alone (layout run 43) the
 # layout took 1,100 more hold cells and kept 1 ps less hold than with
-# all four (run 42).
-set port_gates          {u_intake.g_fifo*.u_word_gate.*.u_icg
-                         u_egress.u_skid_gate.*.u_icg u_egress.u_out_gate.*.u_icg}
+# the egress gates too (run 42). The egress output gate stays out: its
+# registers drive the segment outputs, and port registers must stay within
+# 5 % of the period of their mean arrival; delayed, nine of them came
+# 34.5 ps after it at sign-off (run 42).
+set port_gates          {u_intake.g_fifo*.u_word_gate.*.u_icg u_egress.u_skid_gate.*.u_icg}
 set port_gate_lag       15
 set port_gate_cell      BUFx2_ASAP7_75t_L
 
