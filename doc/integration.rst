@@ -24,6 +24,13 @@ the RTL, outline and pin positions of layout run 28 and has a denser power
 grid (Design Specification, section 7.1). Figures that rest on the typical-only SRAM models (macro timing, the
 minimum period, power and IR drop) are estimates.
 
+Release 1.1 is layout run 48 at commit ``a556127``: the same RTL, outline
+and pins, with the payload FIFO row on the top bump row (Design
+Specification, section 7.4). The power and IR sections (5.1 and 5.2) and
+the last paragraph of section 4.4 give release 1.1's figures; the other
+sections still give release 1.0's, and were not redone from release 1.1's
+views.
+
 1 Outline and layers
 ====================
 
@@ -469,15 +476,29 @@ The timing models give the request and stream inputs 27.2 ps more setup
 slack at SS than the block (section 4.2), and the parent must not count on
 it here.
 
+Release 1.1 (layout run 48) moves the payload FIFO row and with it the
+intake, whose word gates stand 240 um by wire from ``desc_valid``. The two
+word gates and the egress skid gate (``u_egress.u_skid_gate.group0.u_icg``,
+also enabled from ``seg_tready``) each have a delay cell before their clock
+pin, which brings the gate and its registers 25 to 28 ps later at SS
+(Design Specification, section 8); the output gate has none. Its sign-off
+run reads +31.7 and +31.8 ps on the two word gates, +35.9 ps on the skid
+gate and +23.5 ps on the output gate in func at SS, with the launch
+reference at ``u_sched.seg_to_end[2]`` (353.6 ps). The budgets and the
+parent's duty stay as above.
+
 5 Power and IR drop
 ===================
 
 5.1 Power
 ---------
 
-The following table gives the power of each mode at TT, 0.70 V. The
-figures come from the sign-off run and from the own IR check run after it
-on the same layout. Every figure is an estimate, because the SRAM models
+This section and the next give release 1.1, layout run 48 at commit
+``a556127``, from ``make signoff`` on a clean checkout of that commit (run
+record "Release 1.1, layout run 48"); release 1.0's figures stay in its
+run record. The following table gives the power of each mode at TT,
+0.70 V. The figures come from the sign-off run and from the own IR check
+run after it on the same layout. Every figure is an estimate, because the SRAM models
 are typical-only and carry no real access energy. Capture is not among the
 cases.
 
@@ -490,21 +511,23 @@ cases.
      - Macros (mW)
      - Source
    * - func, the workload's heavy window, macros as sign-off charges them
-     - 48.98
-     - 103.92
+     - 50.97
+     - 103.84
      - sign-off run
    * - func, 0.2 toggles a cycle, macros at the specification's figures
-     - 68.97
+     - 69.97
      - 36.80
      - own IR check
    * - full scan shift, macros clocked but not accessed
-     - 37.55
-     - 9.36
+     - 37.99
+     - 9.37
      - own IR check
 
-The heavy window comes to 152.9 mW in the sign-off run, and its cell figure
-is that total less the macros. How sign-off charges the macros is given in
-section 8.
+The heavy window comes to 154.8 mW in the sign-off run, and its cell figure
+is that total less the macros. Release 1.0 took 152.9 mW (48.98 mW of
+cells): the register tree and the repair buffers cost more with the FIFO
+row on the bump row (run record "FIFO row on the bump row", section 6.4).
+How sign-off charges the macros is given in section 8.
 
 5.2 IR drop
 -----------
@@ -527,30 +550,32 @@ lines of both runs and a map of each case.
      - Source and map
    * - workload heavy window
      - VDD
-     - 16.28
-     - 2.91
+     - 12.89
+     - 2.30
      - sign-off run, ``ir_heavy_vdd.png``
    * - workload heavy window
      - VSS
-     - 13.05
-     - 2.33
+     - 11.15
+     - 1.99
      - sign-off run, ``ir_heavy_vss.png``
    * - full scan shift
      - VDD
-     - 2.07
-     - 0.37
+     - 2.25
+     - 0.40
      - own IR check, ``ir_shift_vdd.png``
    * - full scan shift
      - VSS
-     - 2.43
+     - 2.38
      - 0.43
      - own IR check, ``ir_shift_vss.png``
 
 The worst VDD point of the heavy window lies on the payload FIFO macro
-``u_payq.slice[2].u_rf.u_mem`` at (71.5, 153.9) um, where sign-off reads
-2.33 % of the supply at the load against its 2.4 %. With the
-specification's macro figures alone the own IR check reads 3.93 mV on VDD
-and 4.18 mV on VSS in func (0.70 % and 0.75 % at 1.25 times).
+``u_payq.slice[3].u_rf.u_mem`` at (71.5, 137.2) um and the worst VSS
+point on ``u_payq.slice[0].u_rf.u_mem`` at (27.1, 137.2) um, where
+sign-off reads 1.84 % and 1.59 % of the supply at the load against its
+2.4 % (release 1.0: 2.33 % and 1.86 %). With the specification's macro
+figures alone the own IR check reads 3.95 mV on VDD and 4.08 mV on VSS in
+func (0.71 % and 0.73 % at 1.25 times).
 
 Each map gives the worst drop in every 2 um square, white at 0, yellow at
 8.4 mV, red at 16.8 mV and dark red above it, with a blue cross on the

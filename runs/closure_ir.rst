@@ -1,5 +1,5 @@
 .. ------------------------------------------------------------------
-..  closure_ir.rst   Layout runs 39 to 47, FIFO row on the bump row
+..  closure_ir.rst   Layout runs 39 to 48, FIFO row on the bump row
 .. ------------------------------------------------------------------
 
 ==================================
@@ -219,7 +219,7 @@ still within 60 ps. Release 1.1 is not cut, and neither its record run
 6 Setup, slew and power on the bump row
 =======================================
 
-Runs 42 to 47 keep run 40's floorplan and placement (every one of them
+Runs 42 to 48 keep run 40's floorplan and placement (every one of them
 placed the design exactly as run 40 did, DEF of the placement SHA-1
 ``d81edbef``) and change the clock tree and the routing stage. All ran on
 eight threads.
@@ -290,6 +290,8 @@ Run   Change from run 40                          Setup   Hold   Hold   Drop, VD
 46    as 42, non-default rule on the tree's       +9.41   +5.16  2.75   12.9 / 11.1 mV  154.6 mW
       root nets alone
 47    as 42, hold margin 7 ps in place of 10      +8.21   +6.10  3.06   --              --
+48    as 42, no delay cell on the egress output   +12.11  +5.68  2.93   see section 7   see section 7
+      gate (release 1.1)
 ====  ==========================================  ======  =====  =====  ==============  ===========================
 
 In run 42 the routing stage found the detailed routes at -61.4 ps (the
@@ -345,5 +347,31 @@ register tree now spans the registers on both sides of the FIFO row, which
 stands in the middle of the north band, and the write and read data of the
 row run farther than at the north edge (section 2). Runs 44 to 47 and the
 routed recovery found no change that wins this back without a cost in
-routing or timing, so the release 1.1 target of no more power than
-release 1.0 is missed by 0.9 mW (0.6 %).
+routing or timing. Run 48, the release, takes 154.8 mW (section 6.5), so
+the release 1.1 target of no more power than release 1.0 is missed by
+1.9 mW (1.3 %).
+
+6.5 Sign-off of run 42 and run 48
+---------------------------------
+
+A clean clone of the commit that made run 42 ran ``make signoff-record
+CPUS=0-7 THREADS=8 SIGNOFF_JOBS=8`` with an empty home folder. It rebuilt
+run 42 exactly (routed DEF SHA-1 ``5289e586``, as in the working build and
+in a clean-clone ``make ci``, which passed 13 of 13 steps). The sign-off
+command ended in SIGNOFF FAIL on one item of the clocks check: port skew in
+func at SS, ``0.034495 ns (at most 0.033895), u_egress.out_meta[103]$_DFFE_PP_/CLK
+at 0.3902, mean 0.3557; 9 of 1850 port registers over``. The nine are
+egress output registers behind the output gate, which the delay cell had
+moved 25 ps later. Slack (func setup at SS +10.3 ps), electrical, ir and
+the other 24 checks passed. The own checks were stopped unfinished, and
+the figures it wrote to ``runs/signoff.csv`` were not kept.
+
+Run 48 therefore leaves the output gate out of ``port_gates``; the word
+gates and the skid gate keep their delay cell. The routed repair brought
+setup from -1.07 to +12.10 ps in one round, and the ECO buffered no slew
+driver. The flow's final func setup at SS is +12.11 ps, hold +5.68 ps at
+worst (capture at FF), and hold cells take 2.93 % of the cell area. Its
+sign-off is the release record (run record "Release 1.1, layout run 48"):
+SIGNOFF PASS, drop 1.84 % (12.9 mV) on VDD and 1.59 % (11.2 mV) on VSS,
+and 154.8 mW in the heavy window, 1.0 mW more than run 42 and 1.9 mW
+more than release 1.0.

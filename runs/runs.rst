@@ -69,6 +69,7 @@ Run    Stage reached         WNS         TNS         Hold WNS    Overflow    DRC
 45     final, extracted      +5.67       0           +5.37       --          0      16,094
 46     final, extracted      +9.41       0           +5.16       --          0      16,023
 47     final, extracted      +8.21       0           +6.10       --          0      16,158
+48     final, extracted      +12.11      0           +5.68       --          0      16,110
 =====  ====================  ==========  ==========  ==========  ==========  =====  ==========
 
 Run 1 is the existing flow on its four-lane outline; run 3 was dropped
@@ -117,7 +118,9 @@ checkout's ``make signoff`` built it again exactly and signed it off
 Runs 39 to 41 (record ``closure_ir.rst``) move the payload FIFO row onto
 the top bump row for the static drop. Run 39 stopped in global routing.
 Run 40 was the first release 1.1 candidate (``PAYQ_ROW = bump_row``).
-Runs 42 to 47 (same record) keep its placement, delay the clock of the
+Runs 42 to 48 (same record) keep its placement, delay the clock of the
 port-enabled gates and repair the extracted routes (run 42), and try
-changes for power; run 44 stopped in global routing. Run 42 is the release
-1.1 candidate.
+changes for power; run 44 stopped in global routing. Run 42 failed
+sign-off on the skew of the port registers behind the delayed egress
+output gate, and run 48 leaves that gate undelayed. Run 48 is the layout of
+release 1.1 (record ``release_1.1.rst``).
