@@ -306,9 +306,9 @@ took 1,137 more hold cells and kept 1 ps less hold, so run 42's list stands.
 
 Run 44 priced the placement and every repair for the power of random
 inputs, to shorten the most active nets. Global routing stopped at its
-first call (``GRT-0116``): ``2741 nets must cross the edge of the area from
-(0.0, 0.0) to (97.5, 174.4) um, but at these settings the router counts
-2639 tracks across it``.
+first call: 2,741 nets had to cross the cut at x = 97.5 um, over the CHUNK
+macros, where the router counted 2,639 tracks (log excerpt in
+``tools/logs/run44_global_route.txt``).
 
 Run 45 let the repairs give slack beyond their target for area and power.
 It placed more hold cells and the estimate read 0.9 mW more than run 42.
