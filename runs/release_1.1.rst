@@ -35,12 +35,20 @@ checks of ``make signoff``) also ends in **SIGNOFF PASS**. The release bars
 added no failure: every item has the same result in both runs, and of the
 161 figures only the RTL simulation's run time differs.
 
-The record check compared the run with the committed ``runs/signoff.csv``,
-which still holds release 1.0's figures: all 33 are within its tolerance
-(each figure within 2 %, a slack within 2 % of the period). The file was
-not rewritten for release 1.1. A record run of layout run 42 had written
-one, but that run failed sign-off (run record "FIFO row on the bump row",
-section 6.5) and its file was not kept.
+The record check of both runs compared them with the committed
+``runs/signoff.csv``, which then held release 1.0's figures: all 33 are
+within its tolerance (each figure within 2 %, a slack within 2 % of the
+period). After the release run the same checkout ran the sign-off command
+once more with ``--record`` (``signoff run signoff/txe.toml -D
+pnr=build/pnr -j 6 --record --out build/signoff/record``, cores 0 to 6,
+92 minutes, partly beside the release run). It ends in SIGNOFF PASS with 28
+checks passing and the record not compared, its figures equal the ordinary
+run's except the RTL simulation time, and the ``runs/signoff.csv`` that it
+wrote is committed with this record: cell area 16,030.3 um2, hold
++8.7 ps, power 154.819 mW, setup +19.3 ps and wire length 1.3247e+06 um
+changed, the other 26 figures not. A record run of layout run 42 had
+written one before, but that run failed sign-off (run record "FIFO row on
+the bump row", section 6.5) and its file was not kept.
 
 1 Checks
 ========
