@@ -38,7 +38,7 @@ synthesize = $(GATESYN) $(SYNTH_SCRIPT) $(1) $(2) $(3) $(4) >$(1)/synth.log 2>&1
 # ------------------------------------------------------------------
 
 # $(call simulate,FILE_LIST,TOP,TEST,SEED)
-simulate = $(POPPY) sim --threads $(THREADS) -f $(1) --top $(2) +test=$(3) --seed $(4)
+simulate = $(POPPY) sim --threads $(THREADS) -f $(1) --top $(2) +test=$(3) +seed=$(4) --seed $(4)
 
 # ------------------------------------------------------------------
 #  Equivalence
