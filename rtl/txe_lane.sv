@@ -288,13 +288,20 @@ module txe_lane
   //  Beat queue
   // ----------------------------------------------------------------
   // Entries shift down as the rotation frees the low one, so the
-  // rotation always reads entries 0 and 1
+  // rotation always reads entries 0 and 1. A shift loads an entry only
+  // from a full one above it: an entry that a shift leaves empty keeps
+  // its old bits, which no byte inside a beat's count reads. In the
+  // workload's heavy window each lane's queue holds one beat or none in
+  // 84 to 89 % of the cycles, and loading every entry on each shift
+  // clocked the 4,096 entry flops 4.3 times a beat (Design
+  // Specification, section 7.5).
   logic [QUEUE_DEPTH-1:0]  queue_write;
   logic [BEAT_W-1:0]       queue_next [QUEUE_DEPTH];
 
   always_comb begin
     for (int k = 0; k < QUEUE_DEPTH; k++) begin
-      queue_write[k] = pop_now || (land && (land_index == QUEUE_COUNT_W'(k))) || ((k == 0) && fill);
+      queue_write[k] = (pop_now && (k < QUEUE_DEPTH - 1) && queue_full[(k + 1) % QUEUE_DEPTH])
+                     || (land && (land_index == QUEUE_COUNT_W'(k))) || ((k == 0) && fill);
       if (land && (land_index == QUEUE_COUNT_W'(k)))
         queue_next[k] = fifo_data;
       else if ((k == 0) && fill)
