@@ -21,9 +21,12 @@ SIM_VERSION   = $(shell poppy --version)
 EQUIV_VERSION = $(shell eqcheck --version)
 
 # A layout stage: one session of the router on a script. The routing
-# stage sources the router's own repair on extracted routes from here.
-ROUTED_REPAIR := tools/routed_repair.tcl
-LAYOUT_RUN = PNR_ROUTED_REPAIR=$(ROUTED_REPAIR) $(LAYPNR) -threads $(THREADS) -no_splash -exit
+# stage sources the router's own repair on extracted routes from here,
+# and the stages that repair timing read its repair options.
+ROUTED_REPAIR  := tools/routed_repair.tcl
+REPAIR_OPTIONS := tools/repair_options.tcl
+LAYOUT_RUN = PNR_ROUTED_REPAIR=$(ROUTED_REPAIR) PNR_REPAIR_OPTIONS=$(REPAIR_OPTIONS) \
+    $(LAYPNR) -threads $(THREADS) -no_splash -exit
 
 # ------------------------------------------------------------------
 #  Synthesis
