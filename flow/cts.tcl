@@ -4,6 +4,7 @@
 
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/clocks.tcl
+read_repair_options
 
 load_stage 6_place {slow fast}
 read_timing
@@ -227,9 +228,11 @@ estimate_timing -placement
 # to 1.12 ns of slew.
 test_net_repair -placement
 
-repair_timing -setup -setup_margin 0
+# Setup repair changes only the cells of failing paths (30,758 cells
+# were sized again here in release 1.1, most on paths that met)
+repair_timing -setup -setup_margin 0 {*}$setup_repair_options
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement
 connect_supplies

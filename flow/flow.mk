@@ -33,10 +33,10 @@ endef
 #   4_global_place   3_pdn, constraints, placement
 #   5_scan_stitch    4_global_place, scan
 #   6_place          5_scan_stitch, constraints, placement, congestion
-#   7_cts            6_place, constraints, clock trees, grid estimate
-#   8_capture        7_cts, capture constraints, test-mode balance, hold
-#   9_shift          8_capture, shift constraints, hold
-#   10_route         9_shift, constraints, routing, routed repair
+#   7_cts            6_place, constraints, clock trees, grid estimate, repair options
+#   8_capture        7_cts, capture constraints, test-mode balance, hold, repair options
+#   9_shift          8_capture, shift constraints, hold, repair options
+#   10_route         9_shift, constraints, routing, routed repair, repair options
 #   eco_hold         10_route, hold, setup, slew and hold cells of each mode and corner, extracted
 #   11_eco           10_route, eco_hold, hold cells in and out, slew buffers, rerouting
 #   txe_final        11_eco, constraints, final reports
@@ -73,22 +73,22 @@ $(PNR_DIR)/6_place.odb $(PNR_DIR)/6_place.def &: $(PNR_DIR)/6_place.sha1
 	$(call pnr_stage,6_place,place.tcl)
 
 $(PNR_DIR)/7_cts.sha1: $(PNR_DIR)/6_place.odb FORCE
-	$(call stamp,$(call hash,$< $(PNR_SDC) $(PNR_SETUP) flow/clocks.tcl flow/cts.tcl flow/ir.tcl))
+	$(call stamp,$(call hash,$< $(PNR_SDC) $(PNR_SETUP) flow/clocks.tcl flow/cts.tcl flow/ir.tcl $(REPAIR_OPTIONS)))
 $(PNR_DIR)/7_cts.odb $(PNR_DIR)/7_cts.def &: $(PNR_DIR)/7_cts.sha1
 	$(call pnr_stage,7_cts,cts.tcl)
 
 $(PNR_DIR)/8_capture.sha1: $(PNR_DIR)/7_cts.odb FORCE
-	$(call stamp,$(call hash,$< constraints/txe_capture.sdc $(PNR_SETUP) flow/clocks.tcl flow/hold.tcl))
+	$(call stamp,$(call hash,$< constraints/txe_capture.sdc $(PNR_SETUP) flow/clocks.tcl flow/hold.tcl $(REPAIR_OPTIONS)))
 $(PNR_DIR)/8_capture.odb $(PNR_DIR)/8_capture.def &: $(PNR_DIR)/8_capture.sha1
 	$(call pnr_stage,8_capture,hold.tcl,capture)
 
 $(PNR_DIR)/9_shift.sha1: $(PNR_DIR)/8_capture.odb FORCE
-	$(call stamp,$(call hash,$< constraints/txe_shift.sdc $(PNR_SETUP) flow/clocks.tcl flow/hold.tcl))
+	$(call stamp,$(call hash,$< constraints/txe_shift.sdc $(PNR_SETUP) flow/clocks.tcl flow/hold.tcl $(REPAIR_OPTIONS)))
 $(PNR_DIR)/9_shift.odb $(PNR_DIR)/9_shift.def &: $(PNR_DIR)/9_shift.sha1
 	$(call pnr_stage,9_shift,hold.tcl,shift)
 
 $(PNR_DIR)/10_route.sha1: $(PNR_DIR)/9_shift.odb FORCE
-	$(call stamp,$(call hash,$< $(PNR_SDC) $(PNR_SETUP) flow/clocks.tcl flow/route.tcl $(ROUTED_REPAIR)))
+	$(call stamp,$(call hash,$< $(PNR_SDC) $(PNR_SETUP) flow/clocks.tcl flow/route.tcl $(ROUTED_REPAIR) $(REPAIR_OPTIONS)))
 $(PNR_DIR)/10_route.odb $(PNR_DIR)/10_route.def &: $(PNR_DIR)/10_route.sha1
 	$(call pnr_stage,10_route,route.tcl)
 

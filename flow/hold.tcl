@@ -4,6 +4,7 @@
 
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/clocks.tcl
+read_repair_options
 
 set mode  $::env(PNR_MODE)
 set stage $::env(PNR_STAGE)
@@ -53,7 +54,7 @@ if {$mode eq "capture"} {
 #  Hold
 # ------------------------------------------------------------------
 
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement
 connect_supplies

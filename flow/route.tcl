@@ -4,6 +4,7 @@
 
 source [file dirname [info script]]/setup.tcl
 source $flow_dir/clocks.tcl
+read_repair_options
 
 set ::clock_tree_built 1
 load_stage 9_shift {slow fast}
@@ -24,13 +25,15 @@ global_route -congestion_report_file $build_dir/10_route_congestion.rpt
 
 # Design repair of every net and then of the test nets on the routes,
 # setup at SS, then hold at FF for what they moved. Design repair after
-# the setup repair, in layout run 13, cost 88 ps of setup.
+# the setup repair, in layout run 13, cost 88 ps of setup. Setup repair
+# changes only the cells of failing paths: sizing every cell again
+# resized 12,635 cells in release 1.1, most on paths that met.
 estimate_timing -global_routing
 repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
 test_net_repair -global_routing
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 0 {*}$setup_repair_options
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $route_hold_margin {*}$hold_repair_options
 set_dont_use $dont_use_cells
 detailed_placement
 check_placement

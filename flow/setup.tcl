@@ -353,8 +353,27 @@ set fabric_delay_cell   BUFx2_ASAP7_75t_L
 
 # Timing repair with the tree, setup at SS and hold at FF. Hold repair
 # may take the delay cells, which the placement's list bars: at a 15 ps
-# margin, buffers alone took 9.3 % of the cell area in func mode.
+# margin, buffers alone took 9.3 % of the cell area in func mode. Ends
+# that already meet the margin get no padding: with padding, the repair at
+# global route put 3,322 hold cells on 568 ends whose worst slack was
+# -0.09 ps (release 1.1). The routed database's own hold repair still
+# takes every end under 5 ps.
 set hold_margin         10
+set route_hold_margin   3
+
+# Options of the router's own timing repair come from a file in tools/
+# (tools/README.rst), which every stage that repairs timing reads
+proc read_repair_options {} {
+  if {![info exists ::env(PNR_REPAIR_OPTIONS)] || ![file readable $::env(PNR_REPAIR_OPTIONS)]} {
+    error "PNR_REPAIR_OPTIONS names no readable file of repair options"
+  }
+  uplevel #0 [list source $::env(PNR_REPAIR_OPTIONS)]
+  foreach name {setup_repair_options hold_repair_options} {
+    if {![info exists ::$name]} {
+      error "$::env(PNR_REPAIR_OPTIONS) sets no $name"
+    }
+  }
+}
 set hold_cells          {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}
 set mode_sdcs           {func constraints/txe_func.sdc shift constraints/txe_shift.sdc
                          capture constraints/txe_capture.sdc}
