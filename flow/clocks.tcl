@@ -63,6 +63,42 @@ proc macro_clock_pins {} {
 
 # Mean rising clock arrival at pins, midway between early and late, as
 # sign-off takes it
+proc arrival_of {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+  if {![regexp {\(\S+ \^\) r\s+(-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
+    error "no clock arrival at $pin"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+# Registers of the core tree whose clock comes more than the limit before
+# the registers' mean at SS get a buffer before their clock pins, one leaf
+# net at a time. Returns the nets whose loads changed.
+proc delay_early_registers {core_root limit cell} {
+  set register_pins [sinks_below $core_root 1]
+  set register_mean [mean_arrival $register_pins slow]
+  set early_nets [dict create]
+  foreach pin $register_pins {
+    if {[arrival_of $pin slow] < $register_mean - $limit} {
+      dict lappend early_nets [get_full_name [get_nets -of_objects [get_pins $pin]]] $pin
+    }
+  }
+  set count 0
+  set changed {}
+  dict for {net pins} $early_nets {
+    set early [expr {$register_mean - [mean_arrival $pins slow]}]
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] \
+      -buffer_name early_delay -net_name early_delay
+    lappend changed $net [get_full_name [get_nets -of_objects [get_pins [lindex $pins 0]]]]
+    incr count [llength $pins]
+    puts [format "Early registers on %s: %d, %.1f ps before the mean at SS" $net [llength $pins] $early]
+  }
+  puts [format "Early registers: %d on %d leaf nets, more than %.0f ps before the mean of %.1f ps" \
+    $count [dict size $early_nets] $limit $register_mean]
+  set_dont_touch [get_cells -quiet early_delay*]
+  return [lsort -unique $changed]
+}
+
 proc mean_arrival {pins corner} {
   set sum 0.0
   set count 0

@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 .PHONY: pnr-floorplan pnr-pdn pnr-place pnr-cts pnr-route pnr-final final-timing gds layout floorplan-picture \
-        pnr-picture early-def check-floorplan check-floorplan-bad ir-study power-estimate
+        pnr-picture early-def check-floorplan check-floorplan-bad ir-study power-estimate macro-paths
 
 PNR_DIR     ?= build/pnr
 PNR_NETLIST ?= $(SYN_DIR)/txe_synth.v
@@ -277,3 +277,17 @@ check-floorplan-bad:
 	else \
 	    echo "check_floorplan did not fail the broken floorplan"; exit 1; \
 	fi
+
+# Extracted slack of the paths out of and into the macros at SS and FF,
+# with the SRAM branch's lead on the registers (Design Specification,
+# section 8)
+MACRO_STAGE ?= txe_final
+
+macro-paths: $(PNR_DIR)/$(MACRO_STAGE).odb
+	@for corner in slow fast; do \
+	    $(PNR_ENV) PNR_STAGE=macro_paths PNR_CORNER=$$corner MACRO_STAGE=$(MACRO_STAGE) \
+	        $(LAYOUT_RUN) scripts/macro_paths.tcl >$(PNR_DIR)/macro_paths_$$corner.log 2>&1 \
+	        || { tail -20 $(PNR_DIR)/macro_paths_$$corner.log; exit 1; }; \
+	    grep '^Macro paths' $(PNR_DIR)/macro_paths_$$corner.log; \
+	done
+

@@ -73,6 +73,56 @@ report_worst_slack -max
 report_tns -max
 report_check_types -max_slew -violators
 
+# ------------------------------------------------------------------
+#  Early registers
+# ------------------------------------------------------------------
+
+# Registers clocked far before the mean get a buffer before their clock
+# pins on the extracted routes, and the nets that changed are routed
+# again. Estimates do not find them: the configuration's and the context
+# memories' output registers read 16 to 19 ps early after the tree and on
+# the global routes, and 26 to 28 ps early on the extracted routes, where
+# they set the core skew at 63.8 ps (layout runs 58 to 60).
+set core_root [[[$block findInst u_test.u_core_mux.u_select] findITerm Y] getNet]
+set existing [dict create]
+foreach inst [$block getInsts] {
+  dict set existing [$inst getName] 1
+}
+global_route -start_incremental
+set early_changed [delay_early_registers $core_root $early_register_limit $early_register_cell]
+if {[llength $early_changed] > 0} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $existing [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach name $early_changed {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "early register net $name is not in the database"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+global_route -end_incremental
+if {[llength $early_changed] > 0} {
+  detailed_route \
+    -output_drc           $build_dir/10_route_drc.rpt \
+    -bottom_routing_layer M2 \
+    -top_routing_layer    M7 \
+    -droute_end_iter      64
+  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  report_worst_slack -max
+}
+
 # ASAP7 has no antenna rules, so this finds nothing; it runs for kits
 # that have them
 check_antennas

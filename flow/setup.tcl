@@ -346,6 +346,12 @@ set port_gates          {u_intake.g_fifo*.u_word_gate.*.u_icg u_egress.u_skid_ga
 set port_gate_lag       15
 set port_gate_cell      BUFx2_ASAP7_75t_L
 
+# Registers clocked more than this before the registers' mean at SS, on
+# the extracted routes, get a buffer before their clock pins, which
+# delays them by 15 to 25 ps on leaf nets of 3 to 32 registers
+set early_register_limit 20
+set early_register_cell  BUFx16f_ASAP7_75t_L
+
 # In test modes the fabric registers' mean comes within this of the
 # core registers'
 set fabric_tolerance    10
