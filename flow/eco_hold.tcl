@@ -21,10 +21,34 @@ read_timing [dict get $mode_sdcs $mode]
 
 set paths [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
   -slack_max $eco_hold_margin]
-set output [open $build_dir/eco_hold_${mode}_$corner.txt.tmp w]
-puts $output "# endpoint hold_slack_ps setup_slack_ps, $mode at the $corner corner"
+
+# Ends behind input ports are listed with their slack less the allowance
+# for the driving cell, which the timing views leave out
+set port_paths [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+  -from [all_inputs] -slack_max [expr {$eco_hold_margin + $eco_port_hold_extra}]]
+set listed [dict create]
+set pins [dict create]
 foreach path $paths {
   set pin [get_property $path endpoint]
+  dict set listed [get_full_name $pin] [get_property $path slack]
+  dict set pins [get_full_name $pin] $pin
+}
+set port_count 0
+foreach path $port_paths {
+  set pin [get_property $path endpoint]
+  set name [get_full_name $pin]
+  set slack [expr {[get_property $path slack] - $eco_port_hold_extra}]
+  if {![dict exists $listed $name] || $slack < [dict get $listed $name]} {
+    dict set listed $name $slack
+    dict set pins $name $pin
+  }
+  incr port_count
+}
+
+set output [open $build_dir/eco_hold_${mode}_$corner.txt.tmp w]
+puts $output "# endpoint hold_slack_ps setup_slack_ps, $mode at the $corner corner"
+dict for {name slack} $listed {
+  set pin [dict get $pins $name]
   if {[get_property $pin is_port]} {
     continue
   }
@@ -33,11 +57,12 @@ foreach path $paths {
   if {![string is double -strict $setup_slack] || $setup_slack > 1e6} {
     set setup_slack 1e6
   }
-  puts $output [format "%s %.2f %.2f" [get_full_name $pin] [get_property $path slack] $setup_slack]
+  puts $output [format "%s %.2f %.2f" $name $slack $setup_slack]
 }
 close $output
 file rename -force $build_dir/eco_hold_${mode}_$corner.txt.tmp $build_dir/eco_hold_${mode}_$corner.txt
-puts "ECO hold: [llength $paths] endpoints under $eco_hold_margin ps in $mode at the $corner corner"
+puts "ECO hold: [llength $paths] endpoints under $eco_hold_margin ps in $mode at the $corner corner,\
+ $port_count behind input ports under [expr {$eco_hold_margin + $eco_port_hold_extra}] ps"
 
 # ------------------------------------------------------------------
 #  Setup room

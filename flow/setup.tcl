@@ -395,6 +395,11 @@ set mode_sdcs           {func constraints/txe_func.sdc shift constraints/txe_shi
 # run 16's first ECO. A cell is taken as 12 ps at FF and 25 ps at SS,
 # and the setup slack that remains at the pin must keep 10 ps.
 set eco_hold_margin     5
+
+# Ends behind input ports keep this much more: the timing views leave out
+# set_driving_cell, whose delay and slew gave the AHB inputs 9 ps less
+# hold at FF there than in the block's own timing (layout run 63)
+set eco_port_hold_extra 10
 set eco_hold_cell       HB1xp67_ASAP7_75t_R
 set eco_cell_fast       12.0
 set eco_cell_slow       25.0
