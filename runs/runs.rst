@@ -70,6 +70,22 @@ Run    Stage reached         WNS         TNS         Hold WNS    Overflow    DRC
 46     final, extracted      +9.41       0           +5.16       --          0      16,023
 47     final, extracted      +8.21       0           +6.10       --          0      16,158
 48     final, extracted      +12.11      0           +5.68       --          0      16,110
+49     final, extracted      +6.35       0           -0.06       --          0      16,191
+50     final, extracted      +8.25       0           +4.66       --          0      16,010
+51     global route          --          --          --          --          --     --
+52     global route          --          --          --          --          --     --
+53     final, extracted      +15.11      0           +5.03       --          0      16,022
+54     final, extracted      +10.97      0           +5.01       --          0      15,812
+55     final, extracted      +8.12       0           +4.92       --          0      15,787
+56     final, extracted      +2.18       0           -9.04       --          0      15,902
+57     final, extracted      +1.54       0           -0.21       --          0      15,684
+58     final, extracted      +8.12       0           +4.92       --          0      15,787
+59     final, extracted      +6.45       0           +5.21       --          0      15,803
+60     final, extracted      +9.61       0           +5.06       --          0      15,790
+61     final, extracted      +5.76       0           +5.00       --          0      15,793
+62     final, extracted      +8.12       0           +4.92       --          0      15,791
+63     final, extracted      +8.12       0           +4.92       --          0      15,791
+64     final, extracted      +8.10       0           +4.92       --          0      15,801
 =====  ====================  ==========  ==========  ==========  ==========  =====  ==========
 
 Run 1 is the existing flow on its four-lane outline; run 3 was dropped
@@ -124,3 +140,11 @@ changes for power; run 44 stopped in global routing. Run 42 failed
 sign-off on the skew of the port registers behind the delayed egress
 output gate, and run 48 leaves that gate undelayed. Run 48 is the layout of
 release 1.1 (record ``release_1.1.rst``).
+
+Runs 49 to 64 (record ``closure_power.rst``) recover power and area for
+release 1.2: the lanes' beat queue loads an entry only from a full one
+(run 49 on), setup repair changes only failing paths' cells, hold repair
+pads no end that meets its margin, early registers get a buffer on the
+extracted routes, and the ECO keeps more hold behind input ports. Runs 51
+and 52 stopped in global routing. Run 64 is the layout of release 1.2
+(record ``release_1.2.rst``).
