@@ -359,6 +359,53 @@ foreach cell $hold_out {
   odb::dbNet_destroy $output_net
 }
 
+# Constant trees: repair buffers the nets of tie cells with inverters,
+# and the timing sessions here read those nets as constant and give them
+# no slew. Sign-off times them, and found an INVx1 of one driving eight
+# inverters at 270 ps of slew at SS (layout run 64). A weak inverter or
+# buffer of such a tree that drives more than four pins takes its x4 cell.
+set constant_resized {}
+set frontier {}
+foreach inst [$block getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend frontier [$iterm getNet]
+      }
+    }
+  }
+}
+set seen [dict create]
+while {[llength $frontier] > 0} {
+  set next {}
+  foreach net $frontier {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![regexp {^(INV|BUF)x(\d+)[a-z]*_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> kind size vt]} {
+        continue
+      }
+      if {[dict exists $seen [$inst getName]]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL"} {
+        continue
+      }
+      lappend next $output
+      if {[llength [$output getITerms]] - 1 > 4 && $size < 4} {
+        $inst swapMaster [[ord::get_db] findMaster ${kind}x4_ASAP7_75t_$vt]
+        lappend constant_resized $inst
+      }
+    }
+  }
+  set frontier $next
+}
+puts "ECO constant trees: [dict size $seen] inverters and buffers, [llength $constant_resized] made stronger"
+
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
@@ -413,6 +460,44 @@ foreach {driver pins} $slew_edits {
     -buffer_name eco_slew_ -net_name eco_slew_
 }
 
+# Setup repair in the placement stage can take out an input's buffer
+# before the port buffers are kept, and sign-off wants a buffer at every
+# port that switches: desc_valid and rtx_valid drove a gate directly in
+# layout run 64. Such an input gets a strong buffer again at its pin,
+# which drives the wire across the die: rtx_valid kept 1 ps of setup in
+# the flow's final timing, against -20 ps with a BUFx4 at the pin and
+# -9 ps with one beside its loads, where the long wire's slew reached it.
+set port_buffer_eco BUFx12f_ASAP7_75t_SL
+set port_edits 0
+foreach port [get_ports -filter "direction == input"] {
+  set name [get_full_name $port]
+  if {$name in $clock_ports} {
+    continue
+  }
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set logic 0
+  foreach load $loads {
+    if {![regexp {^(BUF|INV|HB|CKINV)} [get_property [get_cells -of_objects $load] ref_name]]} {
+      incr logic
+    }
+  }
+  if {$logic == 0} {
+    continue
+  }
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set tag [string map {[ _ ] {}} $name]
+  insert_buffer -buffer_cell $port_buffer_eco -load_pins $loads \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name eco_port_buffer_${tag}_ -net_name eco_port_buffer_${tag}_
+  incr port_edits
+}
+puts "ECO port buffers: $port_edits inputs without a buffer"
+
 # Only the new cells move
 set added {}
 set locked {}
@@ -421,7 +506,7 @@ foreach inst [$block getInsts] {
   if {![dict exists $before [$inst getName]]} {
     lappend added $inst
     dict set wanted [$inst getName] [$inst getLocation]
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+  } elseif {[$inst getPlacementStatus] eq "PLACED" && $inst ni $constant_resized} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -489,8 +574,17 @@ foreach name [lsort -unique $hold_out_nets] {
     dict set rerouted $name hold_cell_out
   }
 }
+foreach inst $constant_resized {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set rerouted [$net getName] constant_tree
+    }
+  }
+}
 foreach inst $added {
-  set reason [expr {[string match eco_slew_* [$inst getName]] ? "slew_buffer" : "hold_cell"}]
+  set reason [expr {[string match eco_slew_* [$inst getName]] ? "slew_buffer" :
+                    [string match eco_port_buffer_* [$inst getName]] ? "port_buffer" : "hold_cell"}]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {

@@ -12,7 +12,7 @@ from pathlib import Path
 KINDS = [
     ("scan",          r"^scan_(lockup|out_gate|en_buf)"),
     ("clock tree",    r"^(clkbuf_|scan_clk_|sram_|fabric_test_delay|port_gate_delay|early_delay)"),
-    ("port buffers",  r"^(input\d|output\d|port_buffer_)"),
+    ("port buffers",  r"^(input\d|output\d|port_buffer_|eco_port_buffer_)"),
     ("design repair", r"^(load_slew|max_length|max_cap|split|eco_slew_)"),
     ("timing repair", r"^(rebuffer|remap|clone|gate_clone)"),
     ("hold cells",    r"^(hold\d|eco_hold_)"),
