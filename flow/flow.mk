@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------
 
 .PHONY: pnr-floorplan pnr-pdn pnr-place pnr-cts pnr-route pnr-final final-timing gds layout floorplan-picture \
-        pnr-picture early-def check-floorplan check-floorplan-bad ir-study power-estimate macro-paths
+        pnr-picture early-def check-floorplan check-floorplan-bad ir-study power-estimate macro-paths port-paths
 
 PNR_DIR     ?= build/pnr
 PNR_NETLIST ?= $(SYN_DIR)/txe_synth.v
@@ -289,5 +289,18 @@ macro-paths: $(PNR_DIR)/$(MACRO_STAGE).odb
 	        $(LAYOUT_RUN) scripts/macro_paths.tcl >$(PNR_DIR)/macro_paths_$$corner.log 2>&1 \
 	        || { tail -20 $(PNR_DIR)/macro_paths_$$corner.log; exit 1; }; \
 	    grep '^Macro paths' $(PNR_DIR)/macro_paths_$$corner.log; \
+	done
+
+# Extracted slack of the port paths at SS and FF, with the core clock
+# inputs of least setup slack (Integration Notes, section 4.4)
+PORT_STAGE   ?= txe_final
+PORT_COUNT   ?= 6
+
+port-paths: $(PNR_DIR)/$(PORT_STAGE).odb
+	@for corner in slow fast; do \
+	    $(PNR_ENV) PNR_STAGE=port_paths PNR_CORNER=$$corner PORT_STAGE=$(PORT_STAGE) PORT_COUNT=$(PORT_COUNT) \
+	        $(LAYOUT_RUN) scripts/port_paths.tcl >$(PNR_DIR)/port_paths_$$corner.log 2>&1 \
+	        || { tail -20 $(PNR_DIR)/port_paths_$$corner.log; exit 1; }; \
+	    grep '^Port paths' $(PNR_DIR)/port_paths_$$corner.log; \
 	done
 
