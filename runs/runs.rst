@@ -86,6 +86,7 @@ Run    Stage reached         WNS         TNS         Hold WNS    Overflow    DRC
 62     final, extracted      +8.12       0           +4.92       --          0      15,791
 63     final, extracted      +8.12       0           +4.92       --          0      15,791
 64     final, extracted      +8.10       0           +4.92       --          0      15,801
+65     final, extracted      +0.95       0           +4.92       --          0      15,801
 =====  ====================  ==========  ==========  ==========  ==========  =====  ==========
 
 Run 1 is the existing flow on its four-lane outline; run 3 was dropped
@@ -145,6 +146,7 @@ Runs 49 to 64 (record ``closure_power.rst``) recover power and area for
 release 1.2: the lanes' beat queue loads an entry only from a full one
 (run 49 on), setup repair changes only failing paths' cells, hold repair
 pads no end that meets its margin, early registers get a buffer on the
-extracted routes, and the ECO keeps more hold behind input ports. Runs 51
-and 52 stopped in global routing. Run 64 is the layout of release 1.2
-(record ``release_1.2.rst``).
+extracted routes, and the ECO keeps more hold behind input ports, buffers
+inputs that lost their buffer and strengthens constant trees. Runs 51 and
+52 stopped in global routing. Run 65 is the layout of release 1.2 (record
+``release_1.2.rst``).
