@@ -14,32 +14,37 @@ abuts the transport engine. The ports and registers are specified in the
 Interface Specification, and the design, floorplan and clocking in the
 Rosefish-TXE Design Specification.
 
-This datasheet describes release 1.0, which is layout run 37 at commit
-``54c989e``, with two lanes and the lane overlap. Its views were made by
-``make signoff`` from a clean checkout of that commit, and every figure
-below comes from that build (its views, sign-off run and own checks) unless
-another run is named. The sign-off run and the release run (``signoff run
---release``) of that checkout both end in SIGNOFF PASS. Release 1.0 keeps
-the RTL, outline and pin positions of layout run 28 and has a denser power
-grid (Design Specification, section 7.1). Figures that rest on the typical-only SRAM models (macro timing, the
-minimum period, power and IR drop) are estimates.
+This datasheet describes release 1.2, which is layout run 65 at commit
+``f8ecde8``. It keeps the outline, pins and power grid of the release
+before it, and its RTL differs only in the lanes' beat queue, where a
+shift loads an entry only from a full one. The flow repairs setup only on
+failing paths, pads no hold end that already meets its margin, and puts a
+buffer before the clock pins of registers clocked more than 20 ps early on
+the extracted routes. The routed ECO keeps 10 ps more hold at ends behind
+input ports than elsewhere, because the timing views leave out the input
+driver (section 4.2). It also puts a ``BUFx12f`` at the pin of every input
+that setup repair left without a buffer, and gives each weak inverter of a
+constant tree that drives more than four pins its x4 cell. Every figure
+below comes from ``make signoff`` on a clean checkout of commit
+``9270b80``, which adds only the sign-off record of layout run 64
+(``runs/signoff.csv``) to ``f8ecde8``, unless another session is named.
+The routed DEF of that build has the SHA-1 ``505700d6``. Figures that rest
+on the typical-only SRAM models (macro timing, the minimum period, the
+power and the IR drop) are estimates.
 
-Release 1.1 is layout run 48 at commit ``a556127``: the same RTL, outline
-and pins, with the payload FIFO row on the top bump row (Design
-Specification, section 7.4). The power and IR sections (5.1 and 5.2) and
-the last paragraph of section 4.4 give release 1.1's figures; the other
-sections still give release 1.0's, and were not redone from release 1.1's
-views.
+Releases 1.0 (layout run 37, commit ``54c989e``) and 1.1 (layout run 48,
+commit ``a556127``) stay recorded in the run records in ``runs/`` and can
+be built again from their commits.
 
 1 Outline and layers
 ====================
 
 The die is 348.84 x 174.42 um (60,845 um2) around a core of 344.52 x
 172.26 um, fixed from the first placement (Design Specification, section
-6.1). Signals are routed on M2 to M7 above the cells' M1 pins, and the
-supply straps fill M8 and M9 over the whole die. The abstract therefore
-blocks M1 to M9 over the die, and the parent routes nothing across the
-block. There is no supply ring.
+6.1). Signals are routed on M2 to M7, and M1 carries only the vias to the
+cells' pins. The supply straps fill M8 and M9 over the whole die. The
+abstract therefore blocks M1 to M9 over the die, and the parent routes
+nothing across the block. There is no supply ring.
 
 2 Pins
 ======
@@ -91,12 +96,14 @@ minimum delay outside the block is 0 (section 4).
      -
      - 0
 
-Every bus stands in ascending bit order. The north pins keep the order
-that the transport engine expects, and the abstract check finds no pin out
-of that order or off the side and layer that the specification gives
-(section 7.2). The payload data pins (``pay_tdata``) span 34.560 to
-152.832 um from the west edge of the die. The abstract is byte for byte
-that of layout run 28, so no pin has moved since that run.
+Every bus stands in ascending bit order, and the payload data pins
+(``pay_tdata``) span 34.560 to 152.832 um from the west edge of the die.
+The abstract of release 1.2 was read back alone, and ``views-lef`` found
+each of its 1,751 signal pins on the edge, layer and position that the
+routed DEF gives, and none out of the north order or off the side and
+layer that the specification gives (section 7.2). The abstract is also
+byte for byte the one built from commit ``a556127`` (SHA-1
+``2a8a546d``), so no pin has moved.
 
 2.2 Supply pins
 ---------------
@@ -173,31 +180,31 @@ constraints count from a register near this arrival.
    * - ``core_clk``
      - 677.9 ps
      - func
-     - 333.1
-     - 248.3
-     - 201.2
+     - 346.5
+     - 258.3
+     - 209.5
    * - ``fabric_clk``
      - 2.0 ns
      - func
-     - 260.2
-     - 193.9
-     - 156.7
+     - 241.4
+     - 175.0
+     - 138.3
    * - ``scan_clk``
      - 2.5 ns
      - capture
-     - 410.3
-     - 304.5
-     - 244.9
+     - 394.6
+     - 295.0
+     - 239.6
    * - ``shift_clk0`` to ``3``
      - 10 ns
      - shift
-     - 408.5 to 412.0
-     - 302.8 to 305.9
-     - 243.1 to 246.3
+     - 392.5 to 396.1
+     - 294.2 to 296.0
+     - 238.7 to 240.6
 
 The sessions that write the timing models load one corner each, and they
-measure lower func arrivals. They read ``core_clk`` at 325.1, 242.8 and
-197.1 ps and ``fabric_clk`` at 231.5, 177.1 and 145.9 ps at SS, TT and FF,
+measure lower func arrivals. They read ``core_clk`` at 338.5, 252.9 and
+205.4 ps and ``fabric_clk`` at 211.1, 157.2 and 126.8 ps at SS, TT and FF,
 and the model readback of section 4.2 counts the budgets from these. The
 difference is open (section 8).
 
@@ -272,8 +279,8 @@ func constraints without ``set_driving_cell``. The following table gives
 the figures of the models at a sharp clock edge. The insertion is that of
 the rising edge, from the model's clock tree arcs. The clock-to-output
 column is the slowest ``core_clk`` output at the func load of 4 fF, read
-from the model's tables (``seg_tuser[118]`` at SS and TT and
-``seg_tuser[112]`` at FF). The minimum periods are estimates.
+from the model's tables, which is ``seg_tuser[116]`` at all three corners.
+The minimum periods are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -286,25 +293,26 @@ from the model's tables (``seg_tuser[118]`` at SS and TT and
      - Clock to output (ps)
      - Model over block (ps)
    * - SS
-     - 290.8 to 357.4
-     - 663.6
-     - 854.9
-     - 618.0
-     - 27.3
+     - 284.8 to 382.9
+     - 669.8
+     - 748.7
+     - 659.0
+     - 24.8
    * - TT
-     - 216.6 to 270.5
-     - 488.4
-     - 588.7
-     - 457.4
-     - 19.2
+     - 207.2 to 287.0
+     - 508.2
+     - 510.0
+     - 484.0
+     - 19.0
    * - FF
-     - 169.0 to 222.8
-     - 460.1
-     - 439.2
-     - 372.3
-     - 15.0
+     - 162.8 to 233.5
+     - 452.7
+     - 375.7
+     - 386.4
+     - 15.5
 
-The models carry no arcs for the test ports, the unused inputs
+The minimum period of ``core_clk`` at SS leaves 8.1 ps of the 677.9 ps
+period. The models carry no arcs for the test ports, the unused inputs
 (``pay_tkeep`` and ``ahb_htrans[0]``) and the outputs that the block ties
 to a constant (31 bits of ``seg_tuser`` and ``dma_data[93]`` to
 ``dma_data[95]``).
@@ -313,11 +321,11 @@ to a constant (31 bits of ``seg_tuser`` and ``dma_data[93]`` to
 4.1 from the mean arrival and the constraints' derates at the top, and
 holds it against the block's own timing of the same corner and constraints
 (``txe_model_timing.txt`` in the views folder). The minimum periods of
-model and block agree to 0.01 ps at all three corners. The last column of
-the table above is the largest amount by which the model's port slack
-exceeds the block's. The following table gives the worst slack of each
-port group where it binds, setup at SS and hold at FF, as the block and
-the model give it with the derates.
+model and block are equal at all three corners. The last column of the
+table above is the largest amount by which the model's port slack exceeds
+the block's. The following table gives the worst slack of each port group
+where it binds, setup at SS and hold at FF, as the block and the model give
+it with the derates.
 
 .. list-table::
    :header-rows: 1
@@ -329,48 +337,54 @@ the model give it with the derates.
      - FF hold, block (ps)
      - FF hold, model (ps)
    * - stream inputs
-     - 34.3
-     - 61.5
-     - 18.4
-     - 33.4
+     - 21.1
+     - 45.9
+     - 15.5
+     - 31.0
    * - stream outputs
-     - 51.0
-     - 62.0
-     - 18.2
-     - 24.6
+     - 23.4
+     - 34.3
+     - 20.0
+     - 23.9
    * - request inputs
-     - 27.0
-     - 54.2
-     - 8.2
-     - 23.2
+     - 11.6
+     - 36.4
+     - 11.7
+     - 27.2
    * - request outputs
-     - 67.0
-     - 77.9
-     - 41.6
-     - 29.6
+     - 18.9
+     - 29.8
+     - 27.2
+     - 31.1
    * - AHB-Lite inputs
-     - 443.0
-     - 459.9
-     - 5.3
-     - 15.9
+     - 490.5
+     - 506.7
+     - 7.3
+     - 16.4
    * - AHB-Lite outputs
-     - 433.2
-     - 430.9
-     - 71.8
-     - 70.1
+     - 419.4
+     - 417.1
+     - 94.5
+     - 92.9
 
 The model's input figures do not change when the readback drops the
-derates at the top, and they lie between the block's figures with and
-without derates. At the stream inputs at SS the block has 34.3 ps of setup
-with derates and 64.4 ps without them, and the model has 61.5 ps in both
-readings. A probe on run 16 found that the model folds the block's derates
-into its setup and hold arcs but not into its clock-to-output arcs. That
-probe was not repeated on run 37. Until this is closed (section 8) the
-parent must hold the ports to the block's figures of this table, which
-leave 27.0 ps of setup at SS and 8.2 ps of hold at FF at the request
-inputs. These sessions time the inputs without their driver, and the
-block's final timing leaves less on some of them, down to +12.40 ps on
-``desc_valid`` (section 4.4).
+derates at the top, while its output figures do, and the input figures lie
+between the block's figures with and without derates. At the stream inputs
+at SS the block has 21.1 ps of setup with derates and 57.4 ps without them,
+and the model has 45.9 ps in both readings. Until this is closed (section
+8) the parent must hold the ports to the block's figures of this table,
+which leave 11.6 ps of setup at SS at the request inputs and 7.3 ps of
+hold at FF at the AHB-Lite inputs.
+
+These sessions time the inputs without their ``BUFx4_ASAP7_75t_L`` driver,
+which gives the input paths more setup and less hold than the constraints
+do. The AHB-Lite inputs keep 7.31 ps of hold at FF in the block's figures
+and 16.39 ps in the model, so ``views-liberty`` passes (section 7.2). The
+routed ECO keeps 10 ps more hold at every end behind an input port than
+its margin elsewhere, so that these figures stay positive without the
+driver. With the driver the inputs have 15.21 ps of hold at FF at worst,
+and less setup at SS than this table gives, down to +0.95 ps on
+``rtx_valid`` (section 4.4).
 
 4.3 Block timing
 ----------------
@@ -391,101 +405,171 @@ slack in ps. No path has negative slack, so every total is 0.
      - Hold TT
      - Hold FF
    * - func
-     - 12.40
-     - 102.17
-     - 150.45
-     - 19.37
-     - 15.94
-     - 6.49
+     - 0.95
+     - 104.33
+     - 153.89
+     - 17.73
+     - 11.14
+     - 5.01
    * - shift
-     - 1,126.14
-     - 1,159.80
-     - 1,178.19
-     - 7.89
-     - 7.16
-     - 5.98
+     - 1,078.94
+     - 1,169.51
+     - 1,184.78
+     - 17.73
+     - 11.14
+     - 4.92
    * - capture
-     - 93.27
-     - 211.42
-     - 272.47
-     - 6.28
-     - 8.28
-     - 5.59
+     - 86.32
+     - 199.67
+     - 263.98
+     - 17.73
+     - 11.14
+     - 5.01
 
-The worst func setup path at SS runs from ``desc_valid`` to a clock gate
-of the intake (section 4.4). The sign-off run reads +13.8 ps of func setup
-at SS on the same path, and +2.4 ps of hold at FF at worst, which is 3.1 ps
-below the flow's worst hold (section 8).
+The worst func setup path at SS runs from ``rtx_valid`` through its new
+pin buffer to the enable of the clock gate
+``u_locate.u_lk_sched_gate.group2.u_icg`` (section 4.4). The worst path
+inside the block, from ``u_sched.fetch_left[12]`` to the enable of the
+clock gate ``u_sched.store[4].u_gate.group2.u_icg``, keeps +8.10 ps.
+The sign-off run reads +3.64 ps of func setup at SS on the same
+``rtx_valid`` path, and +2.72 ps of hold at worst (shift at FF, from
+``u_test.phase_count[0]`` to the test enable of
+``u_egress.u_header_gate.group0.u_icg``), 2.2 ps below the flow's worst
+hold (section 8).
 
 4.4 Ports that bind inside the block
 ------------------------------------
 
-Two inputs reach clock-gate enables as well as registers, and these gates
-end the three worst input paths of the block. In func at SS,
-``desc_valid`` reaches the word clock gates of the intake's two descriptor
-FIFOs (``u_intake.g_fifo[*].u_word_gate.group3.u_icg``, pin ``ENA``), and
-``seg_tready`` the egress output gate (``u_egress.u_out_gate.group0.u_icg``).
-The port delays count from a reference register near the mean arrival,
-while these gates stand on the tree above the gated branches that feed the
-registers. The clock therefore reaches them much earlier, and their setup
-time of 39 to 53 ps at SS is also longer than a register's.
-
-The following table gives these paths at SS. The gate's clock is the
-capture edge at its clock pin with the early derate. The gate's clock, its
-setup time and the first slack come from the flow's final timing, and the
-second slack from the sign-off run. In the final timing the launch edge
-reaches the reference register (``u_locate.g_wb[1].data[29]``) at 361.5 ps
-with the late derate, where the mean arrival is 333.1 ps (section 3.1).
+``make port-paths`` times the routed layout of release 1.2 as the flow's
+final timing does, one corner a session with the input drivers of the
+func constraints, and prints the worst setup and hold path of each port
+group and the core clock inputs of least setup slack. It is not part of
+``make signoff``, and the figures of this section come from a run of it on
+another build with the same routed DEF (SHA-1 ``505700d6``).
+The following table gives each group's worst setup path at SS and worst
+hold path at FF in ps. The outputs read as the block's figures of section
+4.2, while the inputs lose setup and gain hold through their driver.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 34 12 12 15 15
+   :widths: 14 9 30 9 38
+
+   * - Ports
+     - Setup SS
+     - Setup path
+     - Hold FF
+     - Hold path
+   * - stream inputs
+     - +13.61
+     - ``pay_tvalid`` to ``u_payq.u_ctl_gate.group2.u_icg``
+     - +19.58
+     - ``pay_tdata[348]`` to ``u_payq.in_data[348]``
+   * - stream outputs
+     - +23.37
+     - ``u_egress.out_meta[98]`` to ``seg_tuser[116]``
+     - +20.00
+     - ``u_egress.out_data[467]`` to ``seg_tdata[467]``
+   * - request inputs
+     - +0.95
+     - ``rtx_valid`` to ``u_locate.u_lk_sched_gate.group2.u_icg``
+     - +17.65
+     - ``desc_data[12]`` to ``u_intake.g_fifo[0].word[12]``
+   * - request outputs
+     - +18.90
+     - ``u_sched.dma_addr[46]`` to ``dma_data[46]``
+     - +27.23
+     - ``u_sched.dma_addr[26]`` to ``dma_data[26]``
+   * - AHB-Lite inputs
+     - +461.43
+     - ``ahb_haddr[7]`` to ``u_config.state[1]``
+     - +15.21
+     - ``ahb_hwdata[7]`` to ``u_config.ctx_held_conn[7]``
+   * - AHB-Lite outputs
+     - +419.40
+     - ``u_config.dp_index[1]`` to ``ahb_hrdata[30]``
+     - +94.50
+     - ``u_config.stat_copy[2][1]`` to ``ahb_hrdata[1]``
+
+``rtx_valid`` ends the input path of least setup slack in func at SS, at
+a clock gate of the locator. Its path now starts with the ``BUFx12f``
+that the routed ECO puts at the pin, which takes 16.6 ps of it at SS
+(section 8). Three more inputs keep less than 15 ps. ``dma_ready`` reaches
+a register of the scheduler, and ``pay_tvalid`` and ``seg_tready`` reach
+clock-gate enables as well as registers, as ``rtx_valid`` and
+``desc_valid`` do. The port delays count from a reference register near
+the mean arrival, while the gates stand on the tree above the gated
+branches that feed the registers. The clock therefore reaches them much
+earlier, and their setup time of 51 to 54 ps at SS is also longer than a
+register's (12 to 16 ps).
+
+The following table gives the worst path of each of the six core clock
+inputs of least setup slack at SS, as ``make port-paths`` prints them. The
+end clock is the capture edge at the end's clock pin with the early
+derate. The launch edge reaches the reference register
+(``u_sched.store[1].data[141]``) at 372.4 ps with the late derate, where
+the mean arrival is 346.5 ps (section 3.1). The flow's final timing reads
+the same slack on ``rtx_valid``. The last column gives the sign-off
+run's slack on the same path, whose port delays count from another
+reference register (``lane[0].u_lane.entry[0].data[48]``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 37 12 12 13 13
 
    * - Input
-     - Clock gate
-     - Gate clock (ps)
-     - Gate setup (ps)
-     - Slack, final timing (ps)
-     - Slack, sign-off (ps)
+     - End
+     - End clock (ps)
+     - End setup (ps)
+     - Slack (ps)
+     - Sign-off (ps)
+   * - ``rtx_valid``
+     - ``u_locate.u_lk_sched_gate.group2.u_icg``
+     - 266.3
+     - 51.3
+     - +0.95
+     - +3.64
+   * - ``dma_ready``
+     - register ``u_sched.dma_conn[0]``
+     - 317.3
+     - 15.8
+     - +12.75
+     - +16.34
+   * - ``pay_tvalid``
+     - ``u_payq.u_ctl_gate.group2.u_icg``
+     - 219.8
+     - 53.4
+     - +13.61
+     - +14.34
+   * - ``seg_tready``
+     - ``u_egress.u_skid_gate.group0.u_icg``
+     - 200.0
+     - 51.0
+     - +14.50
+     - +14.15
    * - ``desc_valid``
      - ``u_intake.g_fifo[0].u_word_gate.group3.u_icg``
-     - 194.1
-     - 53.2
-     - +12.40
-     - +13.8
-   * - ``desc_valid``
-     - ``u_intake.g_fifo[1].u_word_gate.group3.u_icg``
-     - 185.6
-     - 51.2
-     - +14.39
-     - +16.3
-   * - ``seg_tready``
-     - ``u_egress.u_out_gate.group0.u_icg``
-     - 158.0
-     - 39.4
-     - +17.92
-     - +23.9
+     - 245.4
+     - 53.7
+     - +22.64
+     - +24.42
+   * - ``rtx_data[53]``
+     - register ``u_locate.lookup_conn[5]``
+     - 304.1
+     - 11.9
+     - +35.42
+     - +34.77
 
-The capture edge thus reaches the intake gates 167 to 176 ps, and the
-egress gate 203 ps, before the launch edge reaches the reference register.
-These slacks are all that the block keeps with the budgets of section 4.1
-spent in full. The parent must meet the 305 ps budget of ``desc_valid``
-and the 270 ps budget of ``seg_tready`` exactly as stated, counted from the
-mean arrival, and can take no extra margin from the block on these pins.
-The timing models give the request and stream inputs 27.2 ps more setup
-slack at SS than the block (section 4.2), and the parent must not count on
-it here.
-
-Release 1.1 (layout run 48) moves the payload FIFO row and with it the
-intake, whose word gates stand 240 um by wire from ``desc_valid``. The two
-word gates and the egress skid gate (``u_egress.u_skid_gate.group0.u_icg``,
-also enabled from ``seg_tready``) each have a delay cell before their clock
-pin, which brings the gate and its registers 25 to 28 ps later at SS
-(Design Specification, section 8); the output gate has none. Its sign-off
-run reads +31.7 and +31.8 ps on the two word gates, +35.9 ps on the skid
-gate and +23.5 ps on the output gate in func at SS, with the launch
-reference at ``u_sched.seg_to_end[2]`` (353.6 ps). The budgets and the
-parent's duty stay as above.
+The capture edge thus reaches the gates 106 to 172 ps before the launch
+edge reaches the reference register. These slacks are all that the block
+keeps with the budgets of section 4.1 spent in full, and on ``rtx_valid``
+that is under 1 ps. The parent must meet the 305 ps budget of
+``rtx_valid``, ``dma_ready`` and ``desc_valid`` and the 270 ps budget of
+``pay_tvalid`` and ``seg_tready`` exactly as stated, counted from the mean
+arrival, and can take no extra margin from the block on these pins. The
+timing models give the request and stream inputs 24.8 ps more setup slack
+at SS than the block (section 4.2), and the sign-off run reads these
+paths from 0.7 ps below to 3.6 ps above the flow. The parent must count on
+neither here.
 
 5 Power and IR drop
 ===================
@@ -493,13 +577,11 @@ parent's duty stay as above.
 5.1 Power
 ---------
 
-This section and the next give release 1.1, layout run 48 at commit
-``a556127``, from ``make signoff`` on a clean checkout of that commit (run
-record "Release 1.1, layout run 48"); release 1.0's figures stay in its
-run record. The following table gives the power of each mode at TT,
-0.70 V. The figures come from the sign-off run and from the own IR check
-run after it on the same layout. Every figure is an estimate, because the SRAM models
-are typical-only and carry no real access energy. Capture is not among the
+The following table gives the power of each mode at TT, 0.70 V. The
+heavy window of the workload comes from the sign-off run's power check,
+and the other two cases from the own IR check run after it on the same
+layout. Every figure is an estimate, because the SRAM models are
+typical-only and carry no real access energy. Capture is not among the
 cases.
 
 .. list-table::
@@ -511,33 +593,31 @@ cases.
      - Macros (mW)
      - Source
    * - func, the workload's heavy window, macros as sign-off charges them
-     - 50.97
-     - 103.84
+     - 40.85
+     - 103.51
      - sign-off run
    * - func, 0.2 toggles a cycle, macros at the specification's figures
-     - 69.97
+     - 67.26
      - 36.80
      - own IR check
    * - full scan shift, macros clocked but not accessed
-     - 37.99
-     - 9.37
+     - 36.78
+     - 9.43
      - own IR check
 
-The heavy window comes to 154.8 mW in the sign-off run, and its cell figure
-is that total less the macros. Release 1.0 took 152.9 mW (48.98 mW of
-cells): the register tree and the repair buffers cost more with the FIFO
-row on the bump row (run record "FIFO row on the bump row", section 6.4).
-How sign-off charges the macros is given in section 8.
+The heavy window comes to 144.4 mW in the sign-off run, and its cell
+figure is that total less the macros. Sign-off takes the macros' power
+only from what their Liberty models and its own per-macro figures state.
 
 5.2 IR drop
 -----------
 
 The limit is a static drop of 3% of the supply per rail at 1.25 times the
-heaviest load, which is 16.8 mV at the load itself. The drop covers the path
-from the bump pads to the cells, and the package and bumps are the parent's
-to budget. The following table gives the worst drop of each rail, as
-``views-ir`` copies it into the ``ir`` folder of the views with the report
-lines of both runs and a map of each case.
+heaviest load, which is 2.4 % or 16.8 mV at the load itself. The drop
+covers the path from the bump pads to the cells, and the package and
+bumps are the parent's to budget. The following table gives the worst drop
+of each rail, as ``views-ir`` copies it into the ``ir`` folder of the
+views with the report lines of both runs and a map of each case.
 
 .. list-table::
    :header-rows: 1
@@ -550,32 +630,32 @@ lines of both runs and a map of each case.
      - Source and map
    * - workload heavy window
      - VDD
-     - 12.89
-     - 2.30
+     - 12.37
+     - 2.21
      - sign-off run, ``ir_heavy_vdd.png``
    * - workload heavy window
      - VSS
-     - 11.15
-     - 1.99
+     - 9.63
+     - 1.72
      - sign-off run, ``ir_heavy_vss.png``
    * - full scan shift
      - VDD
-     - 2.25
-     - 0.40
+     - 2.08
+     - 0.37
      - own IR check, ``ir_shift_vdd.png``
    * - full scan shift
      - VSS
-     - 2.38
-     - 0.43
+     - 2.48
+     - 0.44
      - own IR check, ``ir_shift_vss.png``
 
 The worst VDD point of the heavy window lies on the payload FIFO macro
 ``u_payq.slice[3].u_rf.u_mem`` at (71.5, 137.2) um and the worst VSS
 point on ``u_payq.slice[0].u_rf.u_mem`` at (27.1, 137.2) um, where
-sign-off reads 1.84 % and 1.59 % of the supply at the load against its
-2.4 % (release 1.0: 2.33 % and 1.86 %). With the specification's macro
-figures alone the own IR check reads 3.95 mV on VDD and 4.08 mV on VSS in
-func (0.71 % and 0.73 % at 1.25 times).
+sign-off reads 1.77 % and 1.38 % of the supply at the load against its
+2.4 %. With the specification's macro figures alone the own IR check
+reads 3.90 mV on VDD and 4.20 mV on VSS in func (0.70 % and 0.75 % at 1.25
+times).
 
 Each map gives the worst drop in every 2 um square, white at 0, yellow at
 8.4 mV, red at 16.8 mV and dark red above it, with a blue cross on the
@@ -775,12 +855,18 @@ complement of the bit shifted in.
 
 All 22,452 scan flops are in the chains, and every one has its scan enable
 reached from ``scan_en``. Chain 15 holds the only lockup latch,
-``scan_lockup_15_1058``, between bits 1057 and 1058, where it passes from
-the core tree to the fabric tree. The reset synchronizers, the shift-phase
+``scan_lockup_15_1058``, between bit 1057 (``lane[0].u_lane.out_meta[67]``)
+and bit 1058 (``u_config.stat_copy[2][10]``), where it passes from the
+core tree to the fabric tree. The reset synchronizers, the shift-phase
 counter, the lockup latch and the SRAM arrays are outside the chains
-(Design Specification, section 5.2). The chains, their order and their
-inversions are those of layout run 28, and only the clock arrivals of the
-definitions file have changed.
+(Design Specification, section 5.2). The chain lengths, groups and
+inversions are those of the release before, but the new netlist was
+stitched again. The chains hold the same flops as a whole, but every
+chain holds some other flops and all in another order, so patterns must
+be generated from this release's definitions file. The scan shift
+simulation of the own checks ran on the netlist of this layout and
+compared 44,904 bits after a load and as many after a capture, with no
+mismatch.
 
 6.3 Definitions file
 --------------------
@@ -851,14 +937,14 @@ The following table gives the views with their sizes in the build of
      - Size (bytes)
      - Content and how it is made
    * - ``txe.gds``
-     - 187,040,054
+     - 193,122,622
      - copy of the merged layout. The SRAM macros stand in it as their
        LEF outlines, because the kit has no layout for them
    * - ``txe.v``
-     - 28,321,567
+     - 28,415,529
      - copy of the routed netlist, without supplies, for timing
    * - ``txe_pg.v``
-     - 40,575,139
+     - 40,742,367
      - netlist with VDD and VSS on every instance, taps, fill and decap
        included, for LVS and power analysis, written from the database
    * - ``txe.lef``
@@ -867,41 +953,41 @@ The following table gives the views with their sizes in the build of
        each bump made of the M9 strap pieces under its pad (section 2.2),
        and every layer in use blocked over the die
    * - ``txe_ss.lib``
-     - 4,400,422
+     - 4,379,132
      - func timing model of SS (section 4.2), marked in its header as an
        estimate. One session per corner writes it from that corner's
        parasitics and the func constraints without ``set_driving_cell``,
        and writes the block's own figures beside it for the readback
    * - ``txe_tt.lib``
-     - 4,349,614
+     - 4,336,307
      - func timing model of TT, made as the SS model
    * - ``txe_ff.lib``
-     - 4,308,212
+     - 4,318,695
      - func timing model of FF, made as the SS model
    * - ``txe_ss.spef``
-     - 196,041,110
+     - 195,239,436
      - parasitics of the routed block, extracted with the kit's only RC
        model. The three files hold the same values under a comment that
        names the corner
    * - ``txe_tt.spef``
-     - 196,041,205
+     - 195,239,420
      - parasitics, as ``txe_ss.spef``
    * - ``txe_ff.spef``
-     - 196,041,300
+     - 195,239,512
      - parasitics, as ``txe_ss.spef``
    * - ``txe_func.sdc``
-     - 790,048
+     - 786,624
      - func constraints as plain SDC. A session with all three corners
        and the extracted parasitics reads the mode's own file after the
        clock tree and writes it out, so every port delay names its
        reference register, chosen nearest the mean arrival at SS, TT and
        FF, and loops are unrolled
    * - ``txe_shift.sdc``
-     - 888,705
+     - 874,641
      - shift constraints, made as the func file. The shift ports carry
        their group's clock
    * - ``txe_capture.sdc``
-     - 801,570
+     - 794,586
      - capture constraints, made as the func file
    * - ``txe_scan_chains.txt``
      - 1,632,557
@@ -911,12 +997,17 @@ The following table gives the views with their sizes in the build of
        builds the chains from those links with the clock arrivals of the
        shift and capture sessions
    * - ``txe_model_timing.txt``
-     - 7,046
+     - 7,050
      - the models read back against the block (section 4.2)
    * - ``ir/``
-     - 52 kB
-     - IR report lines, table and maps of section 5.2, copied by
-       ``views-ir`` at the end of ``make signoff``
+     - 35,144
+     - IR report lines, table and maps of section 5.2 (five files), copied
+       by ``views-ir`` at the end of ``make signoff``
+
+The mode constraints name the library of each input's driving cell, and
+that library is the SS one (``asap7sc7p5t_INVBUF_LVT_SS_nldm_211120``)
+in all three files. A session that reads them must therefore load
+the SS libraries, even where it times only TT or FF.
 
 7.2 Readbacks and checks
 ------------------------
@@ -930,7 +1021,7 @@ run fails. ``make views-bad`` runs the first four on their bad cases in
 ``tests/cases/views_*`` and passes only where each fails on its case by a
 finding, and ``make views-ir-bad`` does the same for ``views-ir``. The bad
 cases are not part of ``make signoff`` and were not run on the views of
-release 1.0.
+release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -938,7 +1029,7 @@ release 1.0.
 
    * - Target
      - What is held against what
-     - Release 1.0
+     - Release 1.2
      - Bad case
    * - ``views-lef``
      - the abstract, read back alone, against the routed DEF (name, edge,
@@ -951,7 +1042,8 @@ release 1.0.
      - each model read alone against the block at its corner, for the same
        minimum period and no port check met in the model and missed in the
        block
-     - passes, with the model up to 27.3 ps over the block (section 4.2)
+     - passes. The periods are equal, and the model is up to 24.8 ps over
+       the block (section 4.2)
      - a minimum period of 600 ps
    * - ``views-sdc``
      - no ``source``, ``proc``, loop, ``if`` or ``set`` in the mode files,
@@ -969,46 +1061,52 @@ release 1.0.
    * - ``views-ir``
      - the sign-off run and the own IR check judged this layout, and every
        drop at 1.25 times the load is within 3%
-     - passes, heavy-window VDD 2.91 % against 3 %
+     - passes, heavy-window VDD 2.21 % against 3 %
      - another layout
 
 8 Open items
 ============
 
-Release 1.0 passes sign-off (SIGNOFF PASS, 29 checks pass and five do not
-apply), and every own check and every view check passes. The items below
-are its thinnest margins and the questions still open.
+The sign-off run on the layout of release 1.2 ends in ``SIGNOFF PASS``,
+with 29 checks passed and five not applicable (frozen, antenna, rebuilt,
+levels and faults). Its record check compares the run's figures with
+those of layout run 64 and passes. The own checks and ``views-ir`` that
+follow it in ``make signoff`` pass as well. A release run (``signoff run
+--release``) was started on the same layout and stopped before it
+finished, so release 1.2 has no release verdict. The items below are the
+release's thinnest margins and the questions still open.
 
-- The static VDD drop of the heavy window is 2.33 % (16.28 mV) in the
-  sign-off run against its 2.4 % (16.8 mV), 0.5 mV inside the limit, at
-  the payload FIFO macro ``u_payq.slice[2].u_rf.u_mem``. ``views-ir`` reads
-  2.91 % at 1.25 times the load against 3 % (section 5.2). The power and IR
-  figures rest on the typical-only SRAM models and are estimates, and
-  capture power is not measured.
-- The sign-off IR check charges each SRAM both its Liberty power and the
-  specification's per-macro figure (each payload FIFO register file 7.8 to
-  7.9 mW from Liberty plus 0.8 mW in the heavy window), while the own IR
-  check takes the specification's figures alone.
-- Sign-off reads +2.4 ps of hold at FF, in func and in capture, from
-  ``lane[0].u_lane.out_meta[109]`` to ``u_egress.skid_meta[109]``.
-- The flow's final timing reads +5.59 ps of hold at worst (capture at FF),
-  3.1 ps more than sign-off. The path that sign-off names is not among the
-  ten ``core_clk`` hold paths that the flow's func report at FF lists, the
-  last of which has +9.17 ps. The difference has not been traced.
-- ``seg_tready`` meets an inverter first (``INVx8``), which setup repair at
-  placement left in place of its port buffer, and sign-off counts the port
-  as buffered. The flow does not force a buffer or inverter at this pin, so
-  another layout may leave it driving logic directly, as run 28 did. The
-  SS model gives the pin 4.8 fF, where the median input has 1.2 fF.
-- The timing models read up to 27.3 ps more port slack than the block at
-  SS, 19.2 ps at TT and 15.0 ps at FF (section 4.2). ``views-liberty``
-  passes because it fails only where the model meets a check that the
-  block misses, so it does not catch this margin. The parent must use the
-  block's figures, and on ``desc_valid`` and ``seg_tready`` the budgets
-  exactly (section 4.4).
+- ``rtx_valid`` keeps +0.95 ps of func setup at SS in the flow's final
+  timing and +3.64 ps in sign-off, at the clock gate
+  ``u_locate.u_lk_sched_gate.group2.u_icg`` (section 4.4). The same path
+  kept +12.70 ps on layout run 64, which had no buffer at the pin. A
+  ``BUFx4`` at the pin, or a buffer beside the loads, left the path
+  failing, so the ECO puts the stronger cell there.
+- ``desc_valid`` and ``rtx_valid`` now each have a ``BUFx12f`` at their
+  pin (``eco_port_buffer_desc_valid_37268`` and
+  ``eco_port_buffer_rtx_valid_37269``), and the electrical check finds no
+  port that meets logic without a buffer. The SS model gives them 2.5 and
+  2.6 fF, where the median input has 1.7 fF.
+- The flow's worst setup path inside the block keeps +8.10 ps of func
+  setup at SS, and its worst hold is +4.92 ps (shift at FF). Sign-off
+  reads less hold on another path (section 4.3), and the difference has
+  not been traced. The ``core_clk``
+  minimum period of the SS model is 669.8 ps, an estimate 8.1 ps under
+  the period.
+- The AHB-Lite inputs keep 7.31 ps of hold at FF in the views, which leave
+  out the input driver, and 15.21 ps with it (sections 4.2 and 4.4). Both
+  rest on the 10 ps that the routed ECO adds at ends behind input ports.
+- The timing models read up to 24.8 ps more port slack than the block at
+  SS, 19.0 ps at TT and 15.5 ps at FF (section 4.2). ``views-liberty``
+  fails only where the model meets a check that the block misses, so it
+  does not catch this margin. The parent must use the block's figures, and
+  on the inputs of section 4.4 the budgets exactly.
 - The func clock arrivals that the mode constraint sessions measure with
   three corners loaded exceed those of the model sessions, which load one
-  corner, by 8.0 ps for ``core_clk`` and 28.6 ps for ``fabric_clk`` at SS
+  corner, by 8.0 ps for ``core_clk`` and 30.3 ps for ``fabric_clk`` at SS
   (section 3.1). The cause has not been looked into.
+- ``make port-paths`` is not part of ``make signoff``, so the figures of
+  section 4.4 come from a run of it of their own on a build with the same
+  routed DEF.
 - The bad cases of the view checks were not run on the views of release
-  1.0, because ``make signoff`` does not run them (section 7.2).
+  1.2, because ``make signoff`` does not run them (section 7.2).
