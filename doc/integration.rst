@@ -1072,8 +1072,7 @@ with 29 checks passed and five not applicable (frozen, antenna, rebuilt,
 levels and faults). Its record check compares the run's figures with
 those of layout run 64 and passes. The own checks and ``views-ir`` that
 follow it in ``make signoff`` pass as well. A release run (``signoff run
---release``) on the same layout had not finished when this was
-written, so release 1.2 has no release verdict on record. The items below are the
+--release``) on the same layout also ends in ``SIGNOFF PASS``. The items below are the
 release's thinnest margins and the questions still open.
 
 - ``rtx_valid`` keeps +0.95 ps of func setup at SS in the flow's final

@@ -33,7 +33,7 @@ configuration freezes nothing, the kit has no antenna rules, no view is
 listed for a rebuild, no macro is a hardened block, and no fault is
 listed).
 
-The release run (``--release``) was started again at 23:49, after a first one had been stopped at 23:32 by a memory watchdog while both runs were timing at once. It had passed every check it had reached when this record was written and had not yet given its verdict, so release 1.2 has no release verdict on record.
+The release run (``--release``), started again at 23:49 after a first one had been stopped at 23:32 by a memory watchdog while both runs were timing at once, took 67 minutes and also ends in **SIGNOFF PASS**. The release bars added no failure: every check has the same result in both runs, and of 161 figures only the RTL simulation time differs.
 
 The record check compared the figures with ``runs/signoff.csv``, which
 holds the figures of run 64's record run (run record "Power and area
