@@ -124,6 +124,9 @@ module txe_locate
   // The ready is taken from the queue's count in the next cycle, so it is
   // low exactly while the queue is full. The port hold leads the reset by
   // two cycles, so the registered ready still falls a cycle ahead of it.
+  // The register loads in every functional cycle: a gate enabled by a
+  // change of ready put rtx_valid on a gate enable, whose clock comes
+  // early. It keeps a gate, always enabled, for its scan group.
   logic [1:0] q_count_next;
   logic       ready_next;
   logic       ready_clk;
@@ -133,7 +136,7 @@ module txe_locate
 
   txe_clock_gate #(.GROUP(GROUP)) u_ready_gate (
     .clk    (clk),
-    .enable (ready_next ^ rtx_ready),
+    .enable (1'b1),
     .dft    (dft),
     .gclk   (ready_clk)
   );
@@ -685,6 +688,7 @@ module txe_locate
   logic              lk_next;
   logic [CONN_W-1:0] lk_next_conn;
   logic              lk_sched_clk;
+  logic              lk_sched_open;
   rtx_req_t          rtx_word;
 
   assign rtx_word     = rtx_data;
@@ -693,9 +697,15 @@ module txe_locate
   assign lk_next      = ~lk_go & (lk_waiting | (rtx_take & (q_wr_ptr == lk_ptr)));
   assign lk_next_conn = lk_waiting ? q_req[lk_ptr].conn : rtx_word.conn;
 
+  // The gate opens on registered state alone, whenever a request may be
+  // taken for lookup, so rtx_valid reaches no gate enable. lookup_conn
+  // then also loads in cycles without a lookup, and is read only with
+  // lk_go.
+  assign lk_sched_open = rst | lk_go | lk_waiting | (rtx_ready & (q_wr_ptr == lk_ptr));
+
   txe_clock_gate #(.GROUP(GROUP)) u_lk_sched_gate (
     .clk    (clk),
-    .enable (rst | lk_next | lk_go),
+    .enable (lk_sched_open),
     .dft    (dft),
     .gclk   (lk_sched_clk)
   );
