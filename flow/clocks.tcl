@@ -87,6 +87,16 @@ proc delay_early_registers {core_root limit cell} {
   set changed {}
   dict for {net pins} $early_nets {
     set early [expr {$register_mean - [mean_arrival $pins slow]}]
+    set onward [find_timing_paths -from [get_pins $pins] -path_delay max -group_path_count 1 -sort_by_slack]
+    if {[llength $onward] > 0} {
+      set slack [get_property [lindex $onward 0] slack]
+      if {$slack < $::early_register_setup_keep + $::early_register_setup_delay} {
+        puts [format "Early registers on %s: %d, %.1f ps before the mean at SS, kept: %.1f ps of setup onward" \
+          $net [llength $pins] $early $slack]
+        dict unset early_nets $net
+        continue
+      }
+    }
     insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] \
       -buffer_name early_delay -net_name early_delay
     lappend changed $net [get_full_name [get_nets -of_objects [get_pins [lindex $pins 0]]]]

@@ -230,9 +230,11 @@ test_net_repair -placement
 
 # Setup repair changes only the cells of failing paths (30,758 cells
 # were sized again here in release 1.1, most on paths that met)
+repair_input_margin $input_setup_margin
 repair_timing -setup -setup_margin 0 {*}$setup_repair_options
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+repair_input_margin 0
 detailed_placement
 check_placement
 connect_supplies

@@ -60,21 +60,34 @@ foreach file [glob $build_dir/eco_setup_*.txt] {
 }
 
 # Cells for the hold still wanted at the fast corner, as many as the
-# setup slack leaves room for at the slow one
+# setup slack leaves room for at the slow one. Where no delay cell fits,
+# buffers may, since they take less setup for each ps of hold.
 set edits {}
 set left_out {}
+set buffered 0
 dict for {pin hold_slack} $hold {
-  set cells [expr {int(ceil(($eco_hold_margin - $hold_slack) / $eco_cell_fast))}]
-  set room  [expr {int(floor(([dict get $setup $pin] - $eco_setup_keep) / $eco_cell_slow))}]
+  set wanted [expr {$eco_hold_margin - $hold_slack}]
+  set spare  [expr {[dict get $setup $pin] - $eco_setup_keep}]
+  set master $eco_hold_cell
+  set cells  [expr {int(ceil($wanted / $eco_cell_fast))}]
+  set room   [expr {int(floor($spare / $eco_cell_slow))}]
   if {$room < $cells} {
-    lappend left_out "$pin hold $hold_slack setup [dict get $setup $pin]"
-    set cells $room
+    set buffers [expr {int(ceil($wanted / $eco_buffer_fast))}]
+    if {int(floor($spare / $eco_buffer_slow)) >= $buffers} {
+      set master $eco_hold_buffer
+      set cells  $buffers
+      incr buffered
+    } else {
+      lappend left_out "$pin hold $hold_slack setup [dict get $setup $pin]"
+      set cells $room
+    }
   }
   if {$cells > 0} {
-    lappend edits $pin $cells
+    lappend edits $pin $cells $master
   }
 }
-puts "ECO hold: [dict size $hold] endpoints, [expr {[llength $edits] / 2}] edited, [llength $left_out] short of room"
+puts "ECO hold: [dict size $hold] endpoints, [expr {[llength $edits] / 3}] edited, $buffered with buffers,\
+  [llength $left_out] short of room"
 foreach entry $left_out {
   puts "  short of room: $entry"
 }
@@ -413,9 +426,9 @@ foreach inst [$block getInsts] {
 
 # Hold cells
 unset_dont_use $hold_cells
-foreach {pin cells} $edits {
+foreach {pin cells master} $edits {
   for {set index 0} {$index < $cells} {incr index} {
-    insert_buffer -buffer_cell $eco_hold_cell -load_pins [get_pins $pin] \
+    insert_buffer -buffer_cell $master -load_pins [get_pins $pin] \
       -buffer_name eco_hold_ -net_name eco_hold_
   }
 }
@@ -455,9 +468,24 @@ foreach {driver pins} $slew_edits {
     }
   }
 
+  # A kept input buffer can be a load: a scan input's buffer stands by its
+  # chain's first register, and a slew buffer of design repair on the
+  # port's long wire reached it at over 150 ps in shift (layout run 67).
+  # The buffer keeps its cell, and the new one goes in before it.
+  set kept {}
+  foreach load $loads {
+    set inst [$block findInst [get_full_name [get_cells -of_objects $load]]]
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend kept $inst
+    }
+  }
   insert_buffer -buffer_cell $slew_buffer -load_pins $loads \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name eco_slew_ -net_name eco_slew_
+  foreach inst $kept {
+    $inst setDoNotTouch 1
+  }
 }
 
 # Setup repair in the placement stage can take out an input's buffer

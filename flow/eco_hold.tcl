@@ -12,7 +12,7 @@ set corner $::env(PNR_CORNER)
 set ::clock_tree_built 1
 set repair_output_load 0
 load_stage 10_route [list $corner]
-extract_timing
+read_extracted 10_route
 read_timing [dict get $mode_sdcs $mode]
 
 # ------------------------------------------------------------------
@@ -22,10 +22,15 @@ read_timing [dict get $mode_sdcs $mode]
 set paths [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
   -slack_max $eco_hold_margin]
 
-# Ends behind input ports are listed with their slack less the allowance
-# for the driving cell, which the timing views leave out
-set port_paths [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-  -from [all_inputs] -slack_max [expr {$eco_hold_margin + $eco_port_hold_extra}]]
+# In func, ends behind input ports are listed with their slack less the
+# allowance of the port budgets (flow/setup.tcl). The test modes' inputs
+# come from the tester, and in layout run 71 the allowance there took 250
+# more ends into the ECO.
+set port_paths {}
+if {$mode eq "func"} {
+  set port_paths [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+    -from [all_inputs] -slack_max [expr {$eco_hold_margin + $eco_port_hold_extra}]]
+}
 set listed [dict create]
 set pins [dict create]
 foreach path $paths {

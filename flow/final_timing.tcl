@@ -15,7 +15,7 @@ set name   txe_final_${mode}_$corner
 set ::clock_tree_built 1
 set repair_output_load 0
 load_stage txe_final [list $corner]
-extract_timing
+read_extracted txe_final
 read_timing [dict get $mode_sdcs $mode]
 
 # ------------------------------------------------------------------

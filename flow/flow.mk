@@ -57,7 +57,7 @@ $(PNR_DIR)/3_pdn.odb $(PNR_DIR)/3_pdn.def $(PNR_DIR)/power_sources.toml &: $(PNR
 	$(call pnr_stage,3_pdn,pdn.tcl)
 
 $(PNR_DIR)/4_global_place.sha1: $(PNR_DIR)/3_pdn.odb FORCE
-	$(call stamp,$(call hash,$< $(PNR_SDC) $(PNR_SETUP) flow/place.tcl))
+	$(call stamp,$(call hash,$< $(PNR_SDC) $(PNR_SETUP) flow/place.tcl $(REPAIR_OPTIONS)))
 $(PNR_DIR)/4_global_place.odb $(PNR_DIR)/4_global_place.def &: $(PNR_DIR)/4_global_place.sha1
 	$(call pnr_stage,4_global_place,place.tcl)
 
@@ -68,7 +68,7 @@ $(PNR_DIR)/5_scan_stitch.odb $(PNR_DIR)/5_scan_stitch.def $(PNR_DIR)/scan_chains
 	$(call pnr_stage,5_scan_stitch,scan.tcl)
 
 $(PNR_DIR)/6_place.sha1: $(PNR_DIR)/5_scan_stitch.odb FORCE
-	$(call stamp,$(call hash,$< $(PNR_SDC) $(PNR_SETUP) flow/place.tcl flow/congestion.tcl))
+	$(call stamp,$(call hash,$< $(PNR_SDC) $(PNR_SETUP) flow/place.tcl flow/congestion.tcl $(REPAIR_OPTIONS)))
 $(PNR_DIR)/6_place.odb $(PNR_DIR)/6_place.def &: $(PNR_DIR)/6_place.sha1
 	$(call pnr_stage,6_place,place.tcl)
 
@@ -121,8 +121,15 @@ ECO_SLEW     = $(subst eco_hold_,eco_slew_,$(ECO_HOLD))
 ECO_SETUP    = $(subst eco_hold_,eco_setup_,$(ECO_HOLD))
 ECO_CELLS    = $(subst eco_hold_,eco_holdcells_,$(ECO_HOLD))
 
-$(PNR_DIR)/eco_hold.sha1: $(PNR_DIR)/10_route.odb FORCE
-	$(call stamp,$(call hash,$< $(PNR_SETUP) flow/eco_hold.tcl constraints/txe_func.sdc constraints/txe_capture.sdc constraints/txe_shift.sdc))
+# Parasitics of a routed stage as sign-off extracts them, in OpenROAD,
+# for the hold ECO and the final timing
+$(PNR_DIR)/%.spef: $(PNR_DIR)/%.def scripts/extract.tcl scripts/check_layout.tcl
+	CHECK_DEF=$< CHECK_SPEF=$@ $(PIN) openroad -threads $(THREADS) -no_splash -exit scripts/extract.tcl \
+	    >$(PNR_DIR)/$*_spef.log 2>&1 || { tail -20 $(PNR_DIR)/$*_spef.log; exit 1; }
+	@test -s $@ || { echo "$@ was not written, see $(PNR_DIR)/$*_spef.log"; exit 1; }
+
+$(PNR_DIR)/eco_hold.sha1: $(PNR_DIR)/10_route.odb $(PNR_DIR)/10_route.spef FORCE
+	$(call stamp,$(call hash,$< $(PNR_DIR)/10_route.spef $(PNR_SETUP) flow/eco_hold.tcl constraints/txe_func.sdc constraints/txe_capture.sdc constraints/txe_shift.sdc))
 $(ECO_HOLD) $(ECO_SLEW) $(ECO_SETUP) $(ECO_CELLS) &: $(PNR_DIR)/eco_hold.sha1
 	@rm -f $(ECO_HOLD) $(ECO_SLEW) $(ECO_SETUP) $(ECO_CELLS)
 	$(call mode_corner_sessions,eco_hold,eco_hold.tcl,$(ECO_HOLD) $(ECO_SLEW) $(ECO_SETUP) $(ECO_CELLS))
@@ -142,8 +149,8 @@ $(PNR_DIR)/txe_final.def $(PNR_DIR)/txe_final.v $(PNR_DIR)/txe_final.odb &: $(PN
 # sign-off times it
 FINAL_TIMING = $(foreach mode,$(ECO_MODES),$(foreach corner,$(ECO_CORNERS),$(PNR_DIR)/txe_final_$(mode)_$(corner).txt))
 
-$(PNR_DIR)/final_timing.sha1: $(PNR_DIR)/txe_final.odb FORCE
-	$(call stamp,$(call hash,$< $(PNR_SETUP) flow/final_timing.tcl constraints/txe_func.sdc constraints/txe_capture.sdc constraints/txe_shift.sdc))
+$(PNR_DIR)/final_timing.sha1: $(PNR_DIR)/txe_final.odb $(PNR_DIR)/txe_final.spef FORCE
+	$(call stamp,$(call hash,$< $(PNR_DIR)/txe_final.spef $(PNR_SETUP) flow/final_timing.tcl constraints/txe_func.sdc constraints/txe_capture.sdc constraints/txe_shift.sdc))
 $(FINAL_TIMING) &: $(PNR_DIR)/final_timing.sha1
 	@rm -f $(FINAL_TIMING)
 	$(call mode_corner_sessions,final_timing,final_timing.tcl,$(FINAL_TIMING))
@@ -296,7 +303,7 @@ macro-paths: $(PNR_DIR)/$(MACRO_STAGE).odb
 PORT_STAGE   ?= txe_final
 PORT_COUNT   ?= 6
 
-port-paths: $(PNR_DIR)/$(PORT_STAGE).odb
+port-paths: $(PNR_DIR)/$(PORT_STAGE).odb $(PNR_DIR)/$(PORT_STAGE).spef
 	@for corner in slow fast; do \
 	    $(PNR_ENV) PNR_STAGE=port_paths PNR_CORNER=$$corner PORT_STAGE=$(PORT_STAGE) PORT_COUNT=$(PORT_COUNT) \
 	        $(LAYOUT_RUN) scripts/port_paths.tcl >$(PNR_DIR)/port_paths_$$corner.log 2>&1 \

@@ -10,11 +10,20 @@ set stage $::env(PNR_STAGE)
 #  Global placement, before the chains
 # ------------------------------------------------------------------
 
+read_repair_options
+
 if {$stage eq "4_global_place"} {
   load_stage 3_pdn
   read_timing
   set_dont_use $dont_use_cells
+  set_opt_config {*}$optimization_options
   set_routing_layers -signal $signal_layers -clock $clock_layers
+
+  # Synthesis leaves one tie cell on the 512 write-mask pins of the FIFO's
+  # register files and one on the constant registers and outputs. The
+  # placer's timing repair built trees of 634 inverters and buffers on
+  # them, whose slew the routed ECO still had to mend (release 1.2).
+  repair_tie_fanout
 
   # Routability on: the first run at LANES=2 overflowed by 1,700 tracks
   # where the lanes, scheduler and egress meet at the die centre
@@ -31,6 +40,7 @@ if {$stage eq "4_global_place"} {
 load_stage 5_scan_stitch
 read_timing
 set_dont_use $dont_use_cells
+set_opt_config {*}$optimization_options
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # A buffer at every port that switches. The buffering command passes

@@ -31,9 +31,11 @@ global_route -congestion_report_file $build_dir/10_route_congestion.rpt
 estimate_timing -global_routing
 repair_design -slew_margin $route_repair_margin -cap_margin $route_repair_margin
 test_net_repair -global_routing
+repair_input_margin $input_setup_margin
 repair_timing -setup -setup_margin 0 {*}$setup_repair_options
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $route_hold_margin {*}$hold_repair_options
+repair_input_margin 0
 set_dont_use $dont_use_cells
 detailed_placement
 check_placement
@@ -67,7 +69,9 @@ if {![info exists ::env(PNR_ROUTED_REPAIR)] || ![file readable $::env(PNR_ROUTED
   error "PNR_ROUTED_REPAIR names no readable script of the routed repair"
 }
 via_resistances
+repair_input_margin $input_setup_margin
 source $::env(PNR_ROUTED_REPAIR)
+repair_input_margin 0
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 report_worst_slack -max
 report_tns -max
@@ -78,16 +82,18 @@ report_check_types -max_slew -violators
 # ------------------------------------------------------------------
 
 # Registers clocked far before the mean get a buffer before their clock
-# pins on the extracted routes, and the nets that changed are routed
-# again. Estimates do not find them: the configuration's and the context
-# memories' output registers read 16 to 19 ps early after the tree and on
-# the global routes, and 26 to 28 ps early on the extracted routes, where
-# they set the core skew at 63.8 ps (layout runs 58 to 60).
+# pins, judged on sign-off's extraction of the routes, and the nets that
+# changed are routed again. Estimates do not find them: the
+# configuration's and the context memories' output registers read 16 to
+# 19 ps early after the tree and on the global routes, and 26 to 28 ps
+# early on the extracted routes, where they set the core skew at 63.8 ps
+# (layout runs 58 to 60).
 set core_root [[[$block findInst u_test.u_core_mux.u_select] findITerm Y] getNet]
 set existing [dict create]
 foreach inst [$block getInsts] {
   dict set existing [$inst getName] 1
 }
+read_signoff_extraction 10_route_early
 global_route -start_incremental
 set early_changed [delay_early_registers $core_root $early_register_limit $early_register_cell]
 if {[llength $early_changed] > 0} {

@@ -131,6 +131,32 @@ proc extract_timing {} {
   extract_parasitics -for_timing -ext_model_file $::platform_dir/rcx_patterns.rules
 }
 
+# Parasitics of a routed stage as sign-off extracts them, written by
+# scripts/extract.tcl in OpenROAD. The router's own extraction gave the
+# short nets 2 to 7 % more capacitance, and read hold at the clock gates'
+# test enables 1.6 to 4.6 ps better than sign-off (release 1.2), so the
+# hold ECO and the final timing read this file instead.
+proc read_extracted {name} {
+  set spef $::build_dir/$name.spef
+  if {![file readable $spef]} {
+    error "no parasitics $spef of $name"
+  }
+  read_spef $spef
+}
+
+# The same extraction inside a stage, of the routes as they stand
+proc read_signoff_extraction {name} {
+  set def  $::build_dir/$name.def
+  set spef $::build_dir/$name.spef
+  file delete -force $spef
+  write_def $def
+  set ::env(CHECK_DEF)  $def
+  set ::env(CHECK_SPEF) $spef
+  exec openroad -threads [thread_count] -no_splash -exit $::flow_dir/../scripts/extract.tcl \
+    >$::build_dir/${name}_spef.log 2>@1
+  read_extracted $name
+}
+
 # Repair runs in func mode, whose stream outputs carry 4 fF, while the
 # test modes put 10 fF on every output. Hold cells that repair had put
 # before output ports drove 10 fF at up to 239 ps of slew in the test
@@ -143,6 +169,20 @@ proc read_mode_sdc {} {
   if {$::repair_output_load > 0} {
     set_load $::repair_output_load [all_outputs]
   }
+  if {$::input_setup_extra > 0 && [llength [get_clocks -quiet core_clk]] > 0} {
+    set outside [at_mean_arrival core_clk]
+    foreach {patterns budget} $::input_budgets {
+      set_input_delay {*}$outside -max [expr {$budget + $::input_setup_extra}] \
+        [get_ports $patterns -filter "direction == input"]
+    }
+  }
+}
+
+# Setup repair sees the core clock inputs this much later than their
+# budgets, and the constraints are read again with it
+proc repair_input_margin {extra} {
+  set ::input_setup_extra $extra
+  read_mode_sdc
 }
 
 proc read_timing {{sdc ""}} {
@@ -342,15 +382,30 @@ set sram_far_gate       ICGx4_ASAP7_75t_L
 # registers drive the segment outputs, and port registers must stay within
 # 5 % of the period of their mean arrival; delayed, nine of them came
 # 34.5 ps after it at sign-off (run 42).
+# One BUFx2 gave 26 to 28 ps, and the descriptor word registers then set
+# the late end of the core skew, 33.5 ps after the mean at SS (layout run
+# 72). A BUFx6f takes about 7 ps less at the gate's load.
 set port_gates          {u_intake.g_fifo*.u_word_gate.*.u_icg u_egress.u_skid_gate.*.u_icg}
 set port_gate_lag       15
-set port_gate_cell      BUFx2_ASAP7_75t_L
+set port_gate_cell      BUFx6f_ASAP7_75t_L
 
 # Registers clocked more than this before the registers' mean at SS, on
-# the extracted routes, get a buffer before their clock pins, which
-# delays them by 15 to 25 ps on leaf nets of 3 to 32 registers
-set early_register_limit 20
+# sign-off's extraction of the routes, get a buffer before their clock
+# pins, which delays them by 15 to 25 ps on leaf nets of 3 to 32
+# registers. On the router's own extraction the lanes' shape registers
+# read 20 ps early and stayed, and sign-off's extraction put them 24.7 ps
+# before the mean, for a core skew of 58.5 ps at SS (layout run 70). The
+# limit of 20 ps then still left them 24.2 ps early in the skew check, whose
+# session times the final routes, so it is set lower (layout run 71).
+set early_register_limit 16
 set early_register_cell  BUFx16f_ASAP7_75t_L
+
+# A leaf net stays as it is where the paths from its registers keep less
+# setup than this beyond the buffer's delay at SS. In layout run 69 the
+# buffer took the paths from the configuration's context state to a
+# context memory's clock gate on the SRAM branch from +9.9 to -12.6 ps.
+set early_register_setup_keep  10
+set early_register_setup_delay 25
 
 # In test modes the fabric registers' mean comes within this of the
 # core registers'
@@ -367,6 +422,16 @@ set fabric_delay_cell   BUFx2_ASAP7_75t_L
 set hold_margin         10
 set route_hold_margin   3
 
+# Setup repair takes the core clock inputs as arriving this much after
+# their budgets of the func constraints, which it repeats here. Repaired
+# to 0 ps, the input paths kept 0.95 to 14.5 ps in the flow's final
+# timing of release 1.2 (layout run 65), against 10 ps wanted at sign-off.
+# At a margin of 10 ps, hold repair at global route still put a hold cell
+# on desc_valid's wire, which then kept 7.8 ps (layout run 73).
+set input_setup_margin  15
+set input_budgets       {{pay_* seg_*} 270 {desc_* rtx_* dma_*} 305}
+set input_setup_extra   0
+
 # Options of the router's own timing repair come from a file in tools/
 # (tools/README.rst), which every stage that repairs timing reads
 proc read_repair_options {} {
@@ -374,7 +439,7 @@ proc read_repair_options {} {
     error "PNR_REPAIR_OPTIONS names no readable file of repair options"
   }
   uplevel #0 [list source $::env(PNR_REPAIR_OPTIONS)]
-  foreach name {setup_repair_options hold_repair_options} {
+  foreach name {setup_repair_options hold_repair_options optimization_options} {
     if {![info exists ::$name]} {
       error "$::env(PNR_REPAIR_OPTIONS) sets no $name"
     }
@@ -390,19 +455,33 @@ set mode_sdcs           {func constraints/txe_func.sdc shift constraints/txe_shi
 
 # Hold left under this margin after routing, in any mode at any corner
 # of the extracted layout, gets delay cells on the routed database. At
-# 3 ps, sign-off still found a test-enable pin 1.4 ps short in run 12,
-# where the flow read +3.7 ps; at 6 ps the router left one violation in
-# run 16's first ECO. A cell is taken as 12 ps at FF and 25 ps at SS,
-# and the setup slack that remains at the pin must keep 10 ps.
-set eco_hold_margin     5
+# 3 ps on the router's own extraction, sign-off still found a test-enable
+# pin 1.4 ps short in run 12, where the flow read +3.7 ps; at 6 ps the
+# router left one violation in run 16's first ECO. On sign-off's
+# extraction the two timings differ by 0.2 ps at most on the hold ends
+# (release 1.2), so the margin covers that and the routes that the ECO
+# changes. The setup slack that remains at the pin must keep 10 ps.
+set eco_hold_margin     3.5
 
-# Ends behind input ports keep this much more: the timing views leave out
-# set_driving_cell, whose delay and slew gave the AHB inputs 9 ps less
-# hold at FF there than in the block's own timing (layout run 63)
-set eco_port_hold_extra 10
+# Ends behind input ports keep this much more in func, so that every
+# input keeps the hold at FF of release 1.2 on sign-off's extraction:
+# 18.5 ps at the stream and request inputs, 14.4 ps at the AHB-Lite
+# inputs. The routes that the ECO changes moved input ends by up to 2 ps,
+# and at 15.5 ps the request inputs came out at 16.8 ps (layout run 73).
+# The timing views also leave out set_driving_cell, whose delay and slew
+# gave the AHB inputs 9 ps less hold at FF there than in the block's own
+# timing (layout run 63).
+set eco_port_hold_extra 17.5
+# A delay cell is taken as 12 ps at FF and 32 ps at SS: at 25 ps one took
+# a request input's path from 38.1 to 7.1 ps of setup (30.8 ps, layout run
+# 74). Where none fits, BUFx2 cells serve, taken as 11 ps and 24 ps (the
+# library's figures at 1.4 to 2.9 fF and a 10 ps edge).
 set eco_hold_cell       HB1xp67_ASAP7_75t_R
 set eco_cell_fast       12.0
-set eco_cell_slow       25.0
+set eco_cell_slow       32.0
+set eco_hold_buffer     BUFx2_ASAP7_75t_L
+set eco_buffer_fast     11.0
+set eco_buffer_slow     24.0
 set eco_setup_keep      10.0
 
 # Setup slack of every endpoint under this is listed for the cells' room

@@ -10,7 +10,7 @@ set stage  $::env(PORT_STAGE)
 set ::clock_tree_built 1
 set repair_output_load 0
 load_stage $stage [list $corner]
-extract_timing
+read_extracted $stage
 read_timing [dict get $mode_sdcs func]
 
 proc group_ports {patterns direction} {
