@@ -39,7 +39,7 @@ VIEWS_CHECKS    := views-lef views-liberty views-sdc views-scan
 # run build without its earlier stages. The stamp holds their names,
 # sizes and dates and changes only when one of them does.
 VIEWS_LAYOUT = $(addprefix $(PNR_DIR)/,txe_final.odb txe_final.def txe_final.v txe_final.gds \
-                 scan_chains.txt power_sources.toml)
+                 txe_final.spef scan_chains.txt power_sources.toml)
 VIEWS_STAMP  = $(VIEWS_WORK)/layout.stamp
 
 $(VIEWS_STAMP): FORCE
@@ -214,7 +214,8 @@ views-lef-bad: $(VIEWS_LEF)
 	@grep -qx 'def_mismatches [1-9][0-9]*' $(VIEWS_BAD)/lef_check.txt || \
 	    { echo "views-lef missed the swapped pins against the layout"; exit 1; }
 
-# An SS model that claims a shorter minimum period
+# An SS model that claims a shorter minimum period and 20 ps more setup
+# at the request inputs
 views-liberty-bad: $(VIEWS_DIR)/txe_ss.lib
 	@mkdir -p $(VIEWS_BAD)
 	$(VIEWS_RUN) scripts/view_timing.py fault --fault tests/cases/views_liberty_bad/fault.txt \
@@ -224,6 +225,9 @@ views-liberty-bad: $(VIEWS_DIR)/txe_ss.lib
 	    --corner ss $(VIEWS_WORK)/block_ss.txt $(VIEWS_BAD)/model_ss.txt --results $(VIEWS_BAD)/model_timing.txt)
 	@grep -qx 'ss_core_clk_min_period_model_ps 600.00' $(VIEWS_BAD)/model_timing.txt || \
 	    { echo "views-liberty did not read the changed minimum period back"; exit 1; }
+	@awk '$$1 == "ss_setup_requests_in_model_over_block_ps" && $$2 > 2 { found = 1 } END { exit !found }' \
+	    $(VIEWS_BAD)/model_timing.txt || \
+	    { echo "views-liberty did not find the request inputs over the block"; exit 1; }
 
 # Loops, a procedure and a source line; then a func file without its
 # setup uncertainty, read back against the session that wrote the

@@ -33,7 +33,9 @@ proc worst_slack {corner delay} {
   return $worst
 }
 
-# Worst slack of each port group
+# Worst slack of each port group, and the clock reconvergence term that
+# the required time of its worst path takes from the port's reference
+# register (positive for setup, negative for hold)
 proc port_figures {figures label} {
   foreach {name patterns direction} {
     streams_in   {pay_* seg_*}          input
@@ -50,9 +52,43 @@ proc port_figures {figures label} {
       if {[llength $paths] == 0} {
         error "no $check path at the $name ports"
       }
-      puts $figures "$label $check $name [get_property [lindex $paths 0] slack]"
+      set slack [get_property [lindex $paths 0] slack]
+      with_output_to_variable text {report_checks $side $ports -path_delay $delay -digits 6}
+      if {![regexp {(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism} $text -> reconvergence]
+          || ![regexp {(-?[0-9.]+)\s+slack} $text -> reported] || abs($reported - $slack) > 0.01} {
+        error "no clock reconvergence term read for the $check path at the $name ports: $text"
+      }
+      if {$direction eq "output"} {
+        set reference [get_full_name [get_property [lindex $paths 0] endpoint_clock_pin]]
+        if {$reference ni $::reference_pins} {
+          error "the $check path at the $name ports counts from $reference, not from [join $::reference_pins { or }]"
+        }
+      }
+      puts $figures "$label $check $name $slack"
+      puts $figures "reconvergence $label $check $name $reconvergence"
     }
   }
+}
+
+# Early and late arrival of a clock's rising edge at a pin
+proc rising_arrival {clock pin} {
+  with_output_to_variable text {report_arrival -digits 6 $pin}
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "no rising arrival of $clock at [get_full_name $pin]: $text"
+  }
+  list $early $late
+}
+
+# Rise and fall arrivals, early and late, at each output port
+proc output_arrivals {} {
+  set arrivals {}
+  foreach port [get_ports * -filter "direction == output"] {
+    with_output_to_variable text {report_arrival -digits 6 $port}
+    foreach {all clock times} [regexp -all -inline {\((\S+) \^\) r (\S+:\S+ f \S+:\S+)} $text] {
+      dict set arrivals [get_name $port] $clock [string map {: " " "f " ""} $times]
+    }
+  }
+  return $arrivals
 }
 
 # ------------------------------------------------------------------
@@ -125,21 +161,19 @@ if {$view eq "lef"} {
 #  Parasitics
 # ------------------------------------------------------------------
 
-# The kit has a single RC model, so the three corners carry the same
-# values. A comment after the header line names the corner and rules.
+# The layout's own SPEF, in the extraction that sign-off and the flow's
+# final timing read (scripts/extract.tcl). The kit has a single RC model,
+# so the three corners carry the same values. A comment after the header
+# line names the corner and rules.
 if {$view eq "spef"} {
-  set rules $platform_dir/rcx_patterns.rules
-  extract_parasitics -ext_model_file $rules
-  write_spef $view_file.raw
-
-  set raw    [open $view_file.raw]
+  set rules  $platform_dir/rcx_patterns.rules
+  set raw    [open $build_dir/txe_final.spef]
   set output [open $view_file.tmp w]
   puts $output [gets $raw]
   puts $output "// corner $process, RC from [file tail $rules], the kit's only RC model"
   fcopy $raw $output
   close $raw
   close $output
-  file delete $view_file.raw
 }
 
 # ------------------------------------------------------------------
@@ -156,21 +190,11 @@ if {$view eq "liberty"} {
   write_timing_model -library_name txe_[string tolower $process] -cell_name $design \
     $view_file.raw
 
-  # Estimate note under the first line
-  set raw    [open $view_file.raw]
-  set output [open $view_file.tmp w]
-  puts $output [gets $raw]
-  puts $output "/* Estimate: the 24 SRAM macros have a typical-only view, which serves corner $process"
-  puts $output "   (derated by 10% at SS and FF). Every path through a macro, and so the"
-  puts $output "   minimum period, is an estimate. Written from the func constraints without"
-  puts $output "   set_driving_cell, on the extracted layout. */"
-  fcopy $raw $output
-  close $raw
-  close $output
-  file delete $view_file.raw
-
-  # Block figures for the readback
+  # Port budgets count from the register that the constraints chose
+  # for each clock, at its derated arrival
   set figures [open $::env(VIEW_FIGURES).tmp w]
+  set reference_pins {}
+  set references     {}
   foreach clock {core_clk fabric_clk} {
     with_output_to_variable text {report_clock_min_period -clocks $clock}
     if {![regexp {period_min = ([-0-9.]+)} $text -> period]} {
@@ -178,14 +202,105 @@ if {$view eq "liberty"} {
     }
     puts $figures "min_period $clock $period"
     puts $figures "mean_arrival $clock [mean_clock_arrival $clock]"
+
+    set words [at_mean_arrival $clock]
+    if {[lindex $words end-1] ne "-reference_pin"} {
+      error "$clock has no reference register: $words"
+    }
+    set pin [lindex $words end]
+    lappend reference_pins [get_full_name $pin]
+    dict set references $clock $pin
+    lassign [rising_arrival $clock $pin] early late
+    dict set derated_references $clock [list $early $late]
+    puts $figures "reference $clock early $early"
+    puts $figures "reference $clock late $late"
   }
 
-  # Ports with the constraints' derates, then without any
+  # Ports with the constraints' derates, then without any. The delay
+  # arcs are scaled by the ratio of the two arrivals at their pins.
   port_figures $figures derated
+  set derated [output_arrivals]
   unset_timing_derate
   port_figures $figures nominal
+  set nominal [output_arrivals]
+  dict for {clock pin} $references {
+    dict set nominal_references $clock [rising_arrival $clock $pin]
+  }
   close $figures
   file rename -force $::env(VIEW_FIGURES).tmp $::env(VIEW_FIGURES)
+
+  # The writer computes the setup, hold, period and pulse width checks
+  # with the derates, but its clock-to-output and clock tree delays
+  # without them (the tables are the same with the derates unset), so
+  # those are scaled here. The parent then applies no derate of its own
+  # to the cell: a factor on a check arc would scale the difference of
+  # a late data and an early clock delay, which no factor reproduces.
+  set raw    [open $view_file.raw]
+  set output [open $view_file.tmp w]
+  puts $output [gets $raw]
+  puts $output "/* Every arc carries the derates of the func constraints: the setup and hold"
+  puts $output "   checks, and the clock-to-output and clock tree delays, late in the plain"
+  puts $output "   groups and early in those with an sdf_cond. Apply no further derate to"
+  puts $output "   this cell. The block's port budgets count from these registers, at their"
+  puts $output "   derated arrivals at corner $process:"
+  dict for {clock pin} $references {
+    lassign [dict get $derated_references $clock] early late
+    puts $output [format "     %-10s %s, %.1f ps early, %.1f ps late" $clock [get_full_name $pin] $early $late]
+  }
+  puts $output "   Estimate: the 24 SRAM macros have a typical-only view, which serves corner"
+  puts $output "   $process, and the func constraints derate it by 10%. Every path through a"
+  puts $output "   macro, and so the minimum period, is an estimate. Written from the func"
+  puts $output "   constraints without set_driving_cell, on the extracted layout. */"
+
+  set early_note 0
+  set pin        ""
+  set scale      1.0
+  set scaled     0
+  while {[gets $raw line] >= 0} {
+    if {[string match {*Early times stand in the groups with an sdf_cond.*} $line]} {
+      set early_note 1
+    } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      set scale 1.0
+    } elseif {[regexp {^\s*timing\(\)} $line]} {
+      lassign {"" "" 1 1.0} related type late scale
+    } elseif {[regexp {^\s*related_pin : "([^"]+)"} $line -> related]} {
+    } elseif {[regexp {^\s*timing_type : (\w+)} $line -> type]} {
+    } elseif {[regexp {^\s*sdf_cond :} $line]} {
+      set late 0
+    } elseif {[regexp {^\s*(\w+)\(\w+\) \{} $line -> table]} {
+      set scale 1.0
+      if {$table in {cell_rise cell_fall}} {
+        set edge [expr {$table eq "cell_rise" ? 0 : 2}]
+        if {$type eq "rising_edge"} {
+          if {![dict exists $derated $pin $related] || ![dict exists $nominal $pin $related]} {
+            error "no arrival of $related at $pin to derate its model arc"
+          }
+          set side [expr {$edge + $late}]
+          set scale [expr {[lindex [dict get $derated $pin $related] $side]
+                           / [lindex [dict get $nominal $pin $related] $side]}]
+        } elseif {$type in {min_clock_tree_path max_clock_tree_path}} {
+          # The tree has standard cells alone, so the reference register's
+          # ratio serves every register and both edges
+          set side  [expr {$type eq "max_clock_tree_path" ? 1 : 0}]
+          set scale [expr {[lindex [dict get $derated_references $pin] $side]
+                           / [lindex [dict get $nominal_references $pin] $side]}]
+        } else {
+          error "no derate known for the $type arc at $pin"
+        }
+        incr scaled
+      }
+    } elseif {$scale != 1.0 && [regexp {^(\s*(?:values\()?")([^"]*)(".*)$} $line -> head numbers tail]} {
+      set line $head[join [lmap number [split $numbers ,] {format %.3f [expr {$number * $scale}]}] ,]$tail
+    }
+    puts $output $line
+  }
+  close $raw
+  close $output
+  file delete $view_file.raw
+  if {!$early_note || $scaled == 0} {
+    error "the model's delay arcs were not found as expected ($scaled scaled)"
+  }
+  puts "Liberty: $scaled delay tables derated"
 }
 
 # ------------------------------------------------------------------

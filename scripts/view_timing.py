@@ -3,6 +3,7 @@
 # ------------------------------------------------------------------
 
 import argparse
+import fnmatch
 import re
 
 from check_common import CannotRun, main, need_file
@@ -11,6 +12,8 @@ GROUPS = ["streams_in", "streams_out", "requests_in", "requests_out", "bus_in", 
 CLOCKS = ["core_clk", "fabric_clk"]
 CHECKS = ["setup", "hold"]
 PERIOD_TOLERANCE_PS = 0.5
+MODEL_OVER_BLOCK_PS = 2.0
+MODEL_UNDER_BLOCK_PS = 10.0
 SDC_TOLERANCE_PS = 0.05
 
 
@@ -38,15 +41,20 @@ def need(figures, key, path):
 #  Timing model against the block
 # ------------------------------------------------------------------
 
-# The model is held to the block's own timing at its corner: the same
-# minimum period, and no port check that the model meets where the
-# block misses it. How much the model's slack exceeds the block's is
-# reported, since the parent must keep that margin.
+# The model is held to the block's own derated timing at its corner:
+# the same minimum period, and at every port group a setup and hold
+# slack at most 2 ps over the block's and at most 10 ps under it. A
+# model over the block would let the parent spend margin that the block
+# does not have; one far under it would make the parent pad paths that
+# need nothing.
 def model(results, options):
+    if not options.corner:
+        raise CannotRun("no corner given")
     for corner, block_path, model_path in options.corner:
         block = read_figures(block_path)
         timing = read_figures(model_path)
         results.add(f"{corner}_block", block_path)
+        results.add(f"{corner}_model", model_path)
         for clock in CLOCKS:
             block_period = need(block, ("min_period", clock), block_path)
             model_period = need(timing, ("min_period", clock), model_path)
@@ -57,22 +65,29 @@ def model(results, options):
                              f"the block {block_period:.2f} ps")
             results.add(f"{corner}_{clock}_mean_arrival_ps", need(block, ("mean_arrival", clock), block_path))
 
-        worst_gap = None
-        for label in ("derated", "nominal"):
-            for check in CHECKS:
-                for group in GROUPS:
-                    key = (label, check, group)
-                    block_slack = need(block, key, block_path)
-                    model_slack = need(timing, key, model_path)
-                    gap = model_slack - block_slack
-                    results.add(f"{corner}_{label}_{check}_{group}_block_ps", block_slack)
-                    results.add(f"{corner}_{label}_{check}_{group}_model_ps", model_slack)
-                    if label == "derated":
-                        worst_gap = gap if worst_gap is None else max(worst_gap, gap)
-                    if block_slack < 0 <= model_slack:
-                        results.miss(f"{corner} {label}: the model meets {check} at the {group} ports "
-                                     f"({model_slack:.2f} ps) where the block misses it ({block_slack:.2f} ps)")
-        results.add(f"{corner}_model_over_block_max_ps", worst_gap)
+        gaps = []
+        for check in CHECKS:
+            for group in GROUPS:
+                key = ("derated", check, group)
+                block_slack = need(block, key, block_path)
+                model_slack = need(timing, key, model_path)
+                gap = model_slack - block_slack
+                gaps.append(gap)
+                results.add(f"{corner}_{check}_{group}_block_ps", block_slack)
+                results.add(f"{corner}_{check}_{group}_model_ps", model_slack)
+                results.add(f"{corner}_{check}_{group}_model_over_block_ps", gap)
+                where = f"{corner} {check} at the {group} ports"
+                if gap > MODEL_OVER_BLOCK_PS:
+                    results.miss(f"{where}: the model has {model_slack:.2f} ps, {gap:.2f} ps over the "
+                                 f"block's {block_slack:.2f} ps (at most {MODEL_OVER_BLOCK_PS} over)")
+                if gap < -MODEL_UNDER_BLOCK_PS:
+                    results.miss(f"{where}: the model has {model_slack:.2f} ps, {-gap:.2f} ps under the "
+                                 f"block's {block_slack:.2f} ps (at most {MODEL_UNDER_BLOCK_PS} under)")
+                if block_slack < 0 <= model_slack:
+                    results.miss(f"{where}: the model meets the check ({model_slack:.2f} ps) where the "
+                                 f"block misses it ({block_slack:.2f} ps)")
+        results.add(f"{corner}_model_over_block_max_ps", max(gaps))
+        results.add(f"{corner}_model_over_block_min_ps", min(gaps))
 
 
 # ------------------------------------------------------------------
@@ -98,8 +113,37 @@ def sdc(results, options):
 #  Bad cases
 # ------------------------------------------------------------------
 
+# Setup constraints of the pins that match one of the patterns, each
+# value moved by the shift
+def shift_setup(text, shift, patterns):
+    lines = text.splitlines(True)
+    pin = None
+    setup = False
+    moved = 0
+    for number, row in enumerate(lines):
+        header = re.match(r'\s*pin\("([^"]+)"\)', row)
+        if header:
+            pin = header.group(1)
+            setup = False
+        elif re.match(r"\s*timing\(\)", row):
+            setup = False
+        elif re.match(r"\s*timing_type : setup_", row):
+            setup = any(fnmatch.fnmatchcase(pin or "", pattern) for pattern in patterns)
+        elif setup:
+            values = re.match(r'(\s*(?:values\()?")([^"]*)(".*)$', row, re.S)
+            if values:
+                numbers = [f"{float(value) + shift:.3f}" for value in values.group(2).split(",")]
+                lines[number] = values.group(1) + ",".join(numbers) + values.group(3)
+                moved += 1
+    if moved == 0:
+        raise SystemExit(f"no setup constraint at {' '.join(patterns)}")
+    print(f"view-timing: {moved} rows of setup constraints moved by {shift} ps at {' '.join(patterns)}")
+    return "".join(lines)
+
+
 # 'drop REGEX' leaves out matching lines; 'min_period CLOCK VALUE' sets
-# that clock's minimum_period in a Liberty file
+# that clock's minimum_period in a Liberty file; 'setup PS PATTERN...'
+# moves the setup constraints of the matching pins
 def spoil(options):
     text = open(need_file(options.view)).read()
     for line in open(need_file(options.fault)):
@@ -120,6 +164,8 @@ def spoil(options):
             body = re.sub(r'values\("[^"]*"\)', f'values("{fields[2]}")', text[arc:end])
             text = text[:arc] + body + text[end:]
             print(f"view-timing: minimum period of {fields[1]} set to {fields[2]}")
+        elif fields[0] == "setup" and len(fields) >= 3:
+            text = shift_setup(text, float(fields[1]), fields[2:])
         else:
             raise SystemExit(f"{options.fault}: unparsed line: {line.strip()}")
     with open(options.faulty, "w") as out:

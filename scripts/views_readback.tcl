@@ -88,8 +88,11 @@ if {$kind eq "lef"} {
 
 # The model alone under a wrapper with the ports of the block. Port
 # delays follow the budgets of the Design Specification, section 9.3,
-# and count from the mean register clock arrival that the block's own
-# session measured, as the block's constraints do.
+# and count as the block's constraints count them: from the reference
+# register's derated arrival, late for input setup and output hold and
+# early for the other two, with the clock reconvergence term that the
+# required time of the block's worst path in the group took. The model
+# carries the derates in its arcs, so none is set here.
 if {$kind eq "liberty"} {
   read_liberty $view
   set cells [get_lib_cells */$design]
@@ -124,11 +127,16 @@ if {$kind eq "liberty"} {
   read_verilog $wrapper_file
   link_design ${design}_top
 
-  set arrivals {}
+  set block_figures {}
   set block [open $::env(READBACK_FIGURES)]
   while {[gets $block line] >= 0} {
-    if {[lindex $line 0] eq "mean_arrival"} {
-      dict set arrivals [lindex $line 1] [lindex $line 2]
+    switch [lindex $line 0] {
+      reference { dict set block_figures reference [lindex $line 1] [lindex $line 2] [lindex $line 3] }
+      reconvergence {
+        if {[lindex $line 1] eq "derated"} {
+          dict set block_figures reconvergence [lindex $line 2] [lindex $line 3] [lindex $line 4]
+        }
+      }
     }
   }
   close $block
@@ -151,7 +159,7 @@ if {$kind eq "liberty"} {
     puts $model "min_period $clock [expr {abs($period)}]"
   }
 
-  # Port delays, then the slacks without derates and with the block's
+  # Port delays
   foreach {name patterns direction clock budget} {
     streams_in   {pay_* seg_*}          input  core_clk   270
     streams_out  {pay_* seg_*}          output core_clk   270
@@ -160,19 +168,25 @@ if {$kind eq "liberty"} {
     bus_in       {ahb_*}                input  fabric_clk 1000
     bus_out      {ahb_*}                output fabric_clk 1000
   } {
-    set mean  [dict get $arrivals $clock]
+    foreach key [list "reference $clock early" "reference $clock late" \
+                   "reconvergence setup $name" "reconvergence hold $name"] {
+      if {![dict exists $block_figures {*}$key]} {
+        error "$::env(READBACK_FIGURES) has no figure $key"
+      }
+    }
+    set early       [dict get $block_figures reference $clock early]
+    set late        [dict get $block_figures reference $clock late]
+    set setup_shift [dict get $block_figures reconvergence setup $name]
+    set hold_shift  [dict get $block_figures reconvergence hold $name]
     set ports [get_ports $patterns -filter "direction == $direction"]
     if {$direction eq "input"} {
-      set_input_delay  [expr {$budget + $mean}] -max -clock $clock $ports
-      set_input_delay  $mean                    -min -clock $clock $ports
+      set_input_delay  [expr {$budget + $late - $setup_shift}] -max -clock $clock $ports
+      set_input_delay  [expr {$early - $hold_shift}]           -min -clock $clock $ports
     } else {
-      set_output_delay [expr {$budget - $mean}] -max -clock $clock $ports
-      set_output_delay [expr {-$mean}]          -min -clock $clock $ports
+      set_output_delay [expr {$budget - $early - $setup_shift}] -max -clock $clock $ports
+      set_output_delay [expr {-$late - $hold_shift}]            -min -clock $clock $ports
     }
   }
-  port_figures $model nominal
-  set_timing_derate -early 0.95
-  set_timing_derate -late  1.05
   port_figures $model derated
   close $model
 }
