@@ -150,3 +150,12 @@ extracted routes, and the ECO keeps more hold behind input ports, buffers
 inputs that lost their buffer and strengthens constant trees. Runs 51 and
 52 stopped in global routing. Run 65 is the layout of release 1.2 (record
 ``release_1.2.rst``).
+
+Runs 66 to 75 (record ``closure_inputs.rst``) give every core clock input
+setup margin at SS and the timing models the block's derated timing for
+release 1.3: the locator's lookup gate opens on registered state (run 68
+on), input buffers stay at their pins, the core clock inputs are repaired
+15 ps beyond their budgets, constants get a tie cell for each load, and
+the hold ECO, the final timing and the early registers read sign-off's
+extraction. Run 66 stopped in global routing and run 67's ECO stopped on a
+slew buffer. Run 75 is the layout of the release 1.3 candidate.
