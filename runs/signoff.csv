@@ -17,16 +17,16 @@ txe,bench_rtx_mixed_held_rounds,21
 txe,bench_rtx_mixed_longest_hold_cycles,1128
 txe,bench_rtx_mixed_queue_held_cycles,17909
 txe,bench_rtx_two_unfinished_cycles,3138
-txe,cell_area_um2,15721.5
+txe,cell_area_um2,15806.1
 txe,core_area_um2,30138.6
 txe,die_area_um2,60844.7
-txe,excepted_endpoints,3398
+txe,excepted_endpoints,3396
 txe,exceptions,22
-txe,hold_slack_ns,0.002724
+txe,hold_slack_ns,0.003809
 txe,max_delays_ns,12.6779
 txe,period_ns,0.6779
-txe,power_mw,144.36
-txe,setup_slack_ns,0.009462
-txe,synth_cells,73686
-txe,timed_endpoints,145566
-txe,wire_length_um,1.31895e+06
+txe,power_mw,146.215
+txe,setup_slack_ns,0.010843
+txe,synth_cells,73886
+txe,timed_endpoints,145563
+txe,wire_length_um,1.31974e+06
