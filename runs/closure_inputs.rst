@@ -95,6 +95,7 @@ Run   Change against the run before                      Input    Input hold    
 73    BUFx6f before the port-enabled gates               +7.82    18.0 16.8 19.4    +7.82   +3.78  100,710  50.9   96.73
 74    input margin 15 ps, inputs keep 17.5 ps more       +7.06    20.1 18.7 22.1    +7.06   +3.52  100,500  44.3   97.28
 75    ECO cell 32 ps at SS, buffers where it misses      +16.25   20.1 18.7 22.1    +10.49  +3.52  100,500  44.3   97.28
+76    as 75, input margin 12 ps (not kept)               +9.47    22.1 21.3 21.5    +8.51   +4.28  100,936  44.7   --
 ====  =================================================  =======  ================  ======  =====  =======  =====  =====
 
 Run 65's setup of +8.10 ps and hold of +2.72 ps are the flow's worst path
@@ -245,6 +246,14 @@ TT), and ``views-lef-bad``, ``views-liberty-bad``, ``views-sdc-bad`` and
 ``views-scan-bad`` each failed their bad case as they should. The flow gate,
 its bad case, the floorplan check and its bad case, the SLVT bad case, lint
 and the equivalence of the routed netlist passed there too.
+
+Run 76 tried the input margin at 12 ps after the record run, since the
+margin had moved power most. ``make power-estimate`` with run 75's own
+sign-off activity read 96.60 mW against 97.14 mW on run 75, which would
+put the heavy window near 145.7 mW, and the SLVT share fell to 8.56 %. But
+``seg_tready`` kept only +9.47 ps at the egress output gate, whose
+registers drive the segment outputs, so that gate cannot be moved later in
+the tree. The margin stays at 15 ps, and the power target stays open.
 
 7 Not done
 ==========
