@@ -128,6 +128,13 @@ inside the block and sign-off's hold; its input setup is ``rtx_valid``.
 - In run 74 an ECO delay cell took 30.8 ps at SS, where the ECO counted 25,
   on ``desc_data[4]``'s path to ``u_intake.port_left[3]``.
 
+.. figure:: run75_layout.png
+   :width: 700
+
+   Layout run 75, drawn by ``scripts/layout_picture.py`` (``make
+   floorplan-picture``) from the final DEF of its record run's clean
+   checkout, and copied here.
+
 Run 75 is the layout of record. It has 4,029 hold cells against 4,148 in
 run 65, 11.82 % SLVT cells against 9.39 %, and a core skew of 44.3 ps,
 whose earliest register is 19.3 ps before the mean and latest 25.0 ps after
