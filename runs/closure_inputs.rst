@@ -254,6 +254,11 @@ TT), and ``views-lef-bad``, ``views-liberty-bad``, ``views-sdc-bad`` and
 its bad case, the floorplan check and its bad case, the SLVT bad case, lint
 and the equivalence of the routed netlist passed there too.
 
+A clean clone of commit ``edc1519`` (the record commits after it change
+only runs/) ran ``make ci`` under an empty home on seven cores at eight
+threads: 13 of 13 steps passed in 36.5 minutes, and its layout was run 75
+again (DEF SHA-1 ``177a6034``).
+
 Run 76 tried the input margin at 12 ps after the record run, since the
 margin had moved power most. ``make power-estimate`` with run 75's own
 sign-off activity read 96.60 mW against 97.14 mW on run 75, which would
