@@ -36,9 +36,11 @@ descriptor source       presents descriptor trains, with random gaps where a
 retransmit requester    presents requests, never more than two unfinished
 DMA responder           answers each request in order after a set latency,
                         with optional gaps, and sends stray beats on demand;
-                        in the workload it holds dma_ready low while it owes
-                        more than 48 beats, and fails the run when a response
-                        starts more than 48 cycles after its request
+                        in the workload it is a host of Interface
+                        Specification, section 4.2 (D = 14, dma_ready low
+                        above 48 owed beats), on which the bench sets its own
+                        limit: a response that starts more than 48 cycles
+                        after its request fails the run
 segment sink            takes segment beats with seg_tready held high,
                         random, or low in the first cycle that each beat is
                         offered
@@ -163,19 +165,23 @@ take itself is not visible at the ports, so a valid entry released late by
 less than the segments already cut is not seen. The rtx_mixed run measures
 that margin where the queue is held.
 
-In the workload the DMA responder must start every response within the round
-trip of section 4.2, 48 cycles from its request's transfer, or the run fails.
+In the workload the DMA responder is one host of Interface Specification,
+section 4.2: it starts each response 14 cycles after its request's transfer,
+or right behind the response before it where that one ends later, and holds
+``dma_ready`` low while it owes more than 48 beats (``+response_queue``).
+The bench sets its own limit on this responder: a response that starts more
+than 48 cycles after its request's transfer fails the run
+(``dma_first_beat_worst_cycles``, ``+round_trip``). Section 4.2 sets no such
+limit, since a response of its hosts may queue behind the one before it.
 The engine asks for up to 64 beats ahead of the stream, at the start of a
-burst two beats a cycle, while the payload stream returns one beat a cycle. With
-``dma_ready`` held high the responses then queue on the stream, and in hand
+burst two beats a cycle, while the payload stream returns one beat a cycle,
+so with ``dma_ready`` held high the responses queue on the stream: in hand
 runs with ``+round_trip=0 +response_queue=0`` some started 56 cycles after
 their request at every responder latency tried (6, 10 and 14 cycles,
-Verilator). The responder
-therefore answers 14 cycles after each request and holds ``dma_ready`` low
-while it owes more than 48 beats (``+response_queue``), so that every request
-it takes can start within the round trip. With a limit of 49 beats one
-response starts after 49 cycles and the run fails. The other runs keep their
-own latencies and ``dma_ready`` patterns (see 2 Runs).
+Verilator). With the limit of 48 owed beats every response of the workload
+starts within the bench's 48 cycles; with a limit of 49 beats one starts
+after 49 cycles and the bench's check fails the run. The other runs keep
+their own latencies and ``dma_ready`` patterns (see 2 Runs).
 
 The specification bounds a configuration write at 40 core cycles but states
 no bound for the copy after a reset. The bench allows 80 core cycles after a
@@ -311,7 +317,8 @@ egress bound of 1,000         lane and top from before the lane change      work
                               (800 beats)
 no egress bound below two     bench takes LANES as 1                        workload
 lanes
-DMA round trip of 48 cycles   ``+response_queue=49``                        workload
+responder start limit of 48   ``+response_queue=49``                        workload
+cycles (the bench's own)
 no descriptor started while   intake takes descriptors with CTRL.enable 0   fabric_reset
 CTRL.enable is 0
 one low cycle in front of     bench leaves ``seg_tready`` high in the low   tcp
@@ -376,7 +383,7 @@ printed.
   first sent (section 6.4).
 - DMA hosts (dma_hosts run). The workload runs eight times, with both
   resets and CTRL written again between passes, each with another DMA
-  host inside the round trip of section 4.2, as shown in 2 Runs. Every
+  host of Interface Specification, section 4.2, as shown in 2 Runs. Every
   bound of the workload is checked on every pass. Each pass gives the
   egress figure of the workload run alone with the same host.
 
@@ -414,14 +421,15 @@ section 3).
      - Answers
      - Figures
    * - ``+test=workload``
-     - Three phases with seg_tready high. DMA responses come 14 cycles
-       after each request, and the responder holds dma_ready low while it
-       owes more than 48 beats, so none starts more than 48 cycles after
-       its request. 110 TCP replies of four 256-byte segments (mss 256) on
+     - Three phases with seg_tready high. The DMA responder is a host of
+       Interface Specification, section 4.2, with D = 14 and dma_ready low
+       above 48 owed beats, and the bench fails a response that starts more
+       than 48 cycles after its request, a limit of its own on this
+       responder (1.3). 110 TCP replies of four 256-byte segments (mss 256) on
        eight connections, then 64 replies of eight 64-byte segments (mss
        64), then 140 replies of 256-byte segments with retransmits of up to
        768 bytes interleaved, two unfinished at most. Fails when a bound of
-       section 12 is missed or a response starts late.
+       section 12 is missed or a response starts past the bench's limit.
      - DR-1, DR-2, DR-3, DR-4, DR-12
      - ``egress_beats_per_kcycle``, ``lane_cycles_per_segment``,
        ``retransmit_latency_cycles``, ``heavy_start_ns``,
@@ -515,12 +523,14 @@ section 3).
      - 110 TCP (mss 64 to 9,000) and RDMA replies with retransmits, one
        connection starting near the sequence wrap. seg_tready is 60% high,
        dma_ready 70% high, the payload stream and the descriptor words have
-       20% gaps, and DMA latency is 30 to 120 cycles.
+       20% gaps, and DMA latency is 30 to 120 cycles, a host outside
+       Interface Specification, section 4.2.
      - DR-2, R2-1
      - --
    * - ``+test=stress +seed=2 +long_latency``
-     - As above with 60 replies and DMA latency 150 to 400 cycles, well
-       outside the round trip of section 4.2.
+     - As above with 60 replies and DMA latency 150 to 400 cycles, far
+       above the latency of at most 48 cycles of the hosts of Interface
+       Specification, section 4.2.
      - DR-4
      - --
    * - ``+test=ahb``
@@ -583,7 +593,10 @@ section 3).
        beats: 48 and 14 (the workload's own host), 18 and 14, 34 and 14, 18
        and 1, 34 and 1, 48 and 1, 34 and 20, 48 and 20. A latency of 20
        does not run with 18, since a host that owes fewer beats than its
-       latency idles the stream itself. Fails, after the last pass, where
+       latency idles the stream itself and is not a host of Interface
+       Specification, section 4.2. Every pass keeps the bench's own limit
+       of 48 cycles from a request to its response (1.3). Fails, after the
+       last pass, where
        any pass misses a bound of section 12.
      - --
      - ``host_q48_l14_egress_beats_per_kcycle`` and the same for each
@@ -633,8 +646,10 @@ retransmit_latency_cycles      <= 11    worst cycles from a request's transfer
 heavy_start_ns, heavy_end_ns   --       first and last beat of the third
                                         phase, the window for power
 dma_first_beat_worst_cycles    <= 48    worst cycles from a DMA request to its
-                                        first payload beat, a condition on the
-                                        bench's responder (section 4.2)
+                                        first payload beat, the bench's own
+                                        limit on its responder (1.3), not one
+                                        of Interface Specification, section
+                                        4.2
 ============================== ======== ======================================
 
 The rtx run prints the figures of its job-boundary sweep and its hold sweep,
@@ -769,11 +784,16 @@ The following are not checked by the bench.
   ready.
 - Retransmits on a connection whose replies were lost in a core reset before
   it is set up again. The bench sets every such connection up again.
-- The figures of section 12 with DMA responders other than the eight of the
-  dma_hosts run: random latencies, gaps inside a response, and owed-beat
-  limits other than 18, 34 and 48. The other runs keep latencies beyond the
-  round trip on purpose (32 cycles, stress 30 to 120, long_latency 150 to
-  400) and print no figure of section 12.
+- The figures of section 12 under hosts of Interface Specification, section
+  4.2 other than the eight of the dma_hosts run: other latencies, and
+  owed-beat limits other than 18, 34 and 48. The bench's responder does not
+  run limits above 48 beats, or none, since their responses can start more
+  than the bench's 48 cycles after their requests (1.3). Apart from the
+  egress cases of 1.7, whose responder is a host of section 4.2 with D = 1
+  and ``dma_ready`` low above 48 owed beats, the other runs print no figure
+  of section 12: most answer 32 cycles after each request with
+  ``dma_ready`` high, and stress uses random latencies of 30 to 120 or 150
+  to 400 cycles with gaps, outside section 4.2.
 - Lane counts other than 2 and 5. The egress run is built with five lanes
   only, and every other run with two. Builds with ``TB_LANES`` 3 and 4 have
   run the egress cases by hand only. No run other than egress has been made
@@ -830,23 +850,20 @@ and so does the egress run of the five-lane build (seed 1). The behaviour
 of the design recorded below is there because the specification does not
 decide it.
 
-The figures of section 12 hold with ``seg_tready`` high and every payload
-response inside the round trip of section 4.2. With two lanes the engine
-asks for payload faster than the stream returns it, so with ``dma_ready``
-held high no responder can start every response within 48 cycles of its
-request (1.3). The workload therefore holds ``dma_ready`` low while the
-responder owes more than 48 beats. A sweep of ``+response_queue`` from 4 to
-64 beats in the workload (hand runs, Verilator, seed 1) gave the results in
-the following table.
+A sweep of ``+response_queue``, the owed beats above which the workload's
+responder holds ``dma_ready`` low (1.3), from 4 to 64 beats (hand runs,
+Verilator, seed 1) gave the results in the following table.
 
 =============== ======================= ========================================
 Limit (beats)   egress_beats_per_kcycle Run
 =============== ======================= ========================================
 4 to 13         448 to 942              fails the bound: fewer beats owed than
                                         the 14 cycles of latency, so the stream
-                                        idles
+                                        idles (not a host of Interface
+                                        Specification, section 4.2)
 14 to 48        1000                    passes
-49 to 64        --                      fails the round trip of 48 cycles
+49 to 64        --                      the testbench's responder does not run
+                                        them
 =============== ======================= ========================================
 
 Every host of the dma_hosts run gives 1,000. A host that answers after 20
